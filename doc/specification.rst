@@ -269,9 +269,12 @@ run's merges, and one MERGE operation for every merge, in that order.
 
 At ROW_END of row y the labeler does the following, in order.
 
-1. Every label L with seen_prev, not seen_cur and not linked is closed: it is marked
-   closing and sent to the feature unit's queue with the row y and the frame number.
-2. Labels that are absorbed and not carried, and labels in keep, are freed.
+1. Every allocated label L with seen_prev, not seen_cur and not linked is closed: it
+   is marked closing and sent to the feature unit's queue with the row y and the
+   frame number.
+2. Labels that are absorbed and not carried, and labels in keep, are freed. Freeing
+   a label clears all its state bits, seen_cur included, so that a label that
+   survived a merge and was absorbed later in the same row never closes.
 3. keep becomes absorbed and carried; seen_prev becomes seen_cur; seen_cur, carried
    and absorbed are cleared; the row buffers swap.
 

@@ -1,0 +1,319 @@
+// ============================================================================
+// run_enc.sv
+// Run-length encoder for thresholded pixel words
+// ============================================================================
+
+module run_enc
+  import bfe_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Pixel FIFO, first word fall-through
+  output logic        fifo_rd_en,
+  input  logic [23:0] fifo_rd_data,
+  input  logic        fifo_empty,
+  input  logic        fifo_resync,
+
+  // Tokens to the labeler
+  output logic        tok_valid,
+  input  logic        tok_ready,
+  output logic [1:0]  tok_kind,
+  output logic [10:0] tok_start,
+  output logic [10:0] tok_end,
+  output logic [9:0]  tok_row,
+  output logic [7:0]  tok_frame
+);
+
+  // ==========================================================================
+  // Word register
+  // ==========================================================================
+
+  logic        synced;
+  logic        word_valid;
+  logic        word_sof;
+  logic        word_eol;
+  logic        word_eof;
+  logic [3:0]  word_count;
+  logic [15:0] word_bits;
+  logic [3:0]  word_pos;
+
+  logic        head_sof;
+  logic        unused_count_msb;
+  logic        word_live;
+  logic        consume;
+  logic        word_free;
+  logic        load;
+
+  assign head_sof  = fifo_rd_data[23];
+
+  // A word holds at most 16 pixels, so the count's top bit is always 0
+  assign unused_count_msb = fifo_rd_data[20];
+  assign word_live = word_valid & ~fifo_resync;
+  assign word_free = ~word_valid | consume;
+
+  // Out of sync every head word is popped, and only a sof word is kept
+  always_comb begin
+    fifo_rd_en = 1'b0;
+    load       = 1'b0;
+    if (!fifo_empty && !fifo_resync) begin
+      if (!synced) begin
+        fifo_rd_en = ~word_valid;
+        load       = ~word_valid & head_sof;
+      end else if (word_free && !(consume && word_eof)) begin
+        fifo_rd_en = 1'b1;
+        load       = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Scan step
+  // ==========================================================================
+
+  logic        run_open;
+  logic [10:0] run_start;
+  logic [10:0] x;
+  logic        line_open;
+  logic [9:0]  row;
+  logic [9:0]  last_row;
+  logic        frame_open;
+  logic [7:0]  frame_num;
+  logic        line_close;
+  logic        frame_close;
+
+  logic        skid_valid;
+  logic        can_emit;
+  logic        emit;
+  logic [1:0]  emit_kind;
+  logic [10:0] emit_start;
+  logic [10:0] emit_end;
+  logic [9:0]  emit_row;
+
+  logic        pixel;
+  logic        step;
+  logic        close_run;
+  logic        end_line;
+  logic        end_frame;
+  logic        start_frame;
+  logic        set_line_close;
+  logic        set_frame_close;
+
+  assign can_emit = ~skid_valid;
+  assign pixel    = word_bits[word_pos];
+
+  // Closing a line takes priority over a frame end, which takes priority
+  // over the word, so tokens leave as RUN, ROW_END, FRAME_END
+  always_comb begin
+    emit            = 1'b0;
+    emit_kind       = TOK_RUN;
+    emit_start      = run_start;
+    emit_end        = x - 11'd1;
+    emit_row        = row;
+    step            = 1'b0;
+    consume         = 1'b0;
+    close_run       = 1'b0;
+    end_line        = 1'b0;
+    end_frame       = 1'b0;
+    start_frame     = 1'b0;
+    set_line_close  = 1'b0;
+    set_frame_close = 1'b0;
+
+    if (line_close) begin
+      if (can_emit) begin
+        emit = 1'b1;
+        if (run_open) begin
+          close_run = 1'b1;
+        end else begin
+          emit_kind  = TOK_ROW_END;
+          emit_start = '0;
+          emit_end   = '0;
+          end_line   = 1'b1;
+        end
+      end
+    end else if (frame_close) begin
+      if (can_emit) begin
+        emit       = 1'b1;
+        emit_kind  = TOK_FRAME_END;
+        emit_start = '0;
+        emit_end   = '0;
+        emit_row   = last_row;
+        end_frame  = 1'b1;
+      end
+    end else if (word_live) begin
+      if (word_eof) begin
+        consume         = 1'b1;
+        set_line_close  = frame_open & line_open;
+        set_frame_close = frame_open;
+      end else if (word_sof) begin
+        // A sof inside an open frame first ends that frame
+        if (frame_open) begin
+          set_line_close  = line_open;
+          set_frame_close = 1'b1;
+        end else begin
+          start_frame = 1'b1;
+        end
+      end else if (run_open && !pixel) begin
+        if (can_emit) begin
+          emit = 1'b1;
+          step = 1'b1;
+        end
+      end else begin
+        step = 1'b1;
+      end
+
+      if (step) begin
+        consume        = (word_pos == word_count);
+        set_line_close = (word_pos == word_count) & word_eol;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced     <= 1'b0;
+      word_valid <= 1'b0;
+      word_sof   <= 1'b0;
+      word_eol   <= 1'b0;
+      word_eof   <= 1'b0;
+      word_count <= '0;
+      word_bits  <= '0;
+      word_pos   <= '0;
+    end else if (fifo_resync) begin
+      synced     <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        synced     <= 1'b1;
+        word_valid <= 1'b1;
+        word_sof   <= fifo_rd_data[23];
+        word_eol   <= fifo_rd_data[22];
+        word_eof   <= fifo_rd_data[21];
+        word_count <= fifo_rd_data[19:16];
+        word_bits  <= fifo_rd_data[15:0];
+        word_pos   <= '0;
+      end else if (consume) begin
+        word_valid <= 1'b0;
+      end else if (step) begin
+        word_pos <= word_pos + 4'd1;
+      end
+
+      if (start_frame)
+        word_sof <= 1'b0;
+
+      // Words between an eof and the next sof are dropped
+      if (consume && word_eof)
+        synced <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_open    <= 1'b0;
+      run_start   <= '0;
+      x           <= '0;
+      line_open   <= 1'b0;
+      row         <= '0;
+      last_row    <= '0;
+      frame_open  <= 1'b0;
+      frame_num   <= 8'hff;
+      line_close  <= 1'b0;
+      frame_close <= 1'b0;
+    end else begin
+      if (start_frame) begin
+        frame_open <= 1'b1;
+        frame_num  <= frame_num + 8'd1;
+        row        <= '0;
+        x          <= '0;
+        line_open  <= 1'b0;
+        run_open   <= 1'b0;
+      end
+
+      if (step) begin
+        run_open  <= pixel;
+        x         <= x + 11'd1;
+        line_open <= 1'b1;
+        if (pixel && !run_open)
+          run_start <= x;
+      end
+
+      if (close_run)
+        run_open <= 1'b0;
+
+      if (end_line) begin
+        line_close <= 1'b0;
+        line_open  <= 1'b0;
+        x          <= '0;
+        last_row   <= row;
+        row        <= row + 10'd1;
+      end else if (set_line_close) begin
+        line_close <= 1'b1;
+      end
+
+      if (end_frame) begin
+        frame_close <= 1'b0;
+        frame_open  <= 1'b0;
+      end else if (set_frame_close) begin
+        frame_close <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Token output with skid register
+  // ==========================================================================
+
+  logic [1:0]  skid_kind;
+  logic [10:0] skid_start;
+  logic [10:0] skid_end;
+  logic [9:0]  skid_row;
+  logic [7:0]  skid_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tok_valid  <= 1'b0;
+      tok_kind   <= '0;
+      tok_start  <= '0;
+      tok_end    <= '0;
+      tok_row    <= '0;
+      tok_frame  <= '0;
+      skid_valid <= 1'b0;
+      skid_kind  <= '0;
+      skid_start <= '0;
+      skid_end   <= '0;
+      skid_row   <= '0;
+      skid_frame <= '0;
+    end else if (tok_valid && !tok_ready) begin
+      if (emit) begin
+        skid_valid <= 1'b1;
+        skid_kind  <= emit_kind;
+        skid_start <= emit_start;
+        skid_end   <= emit_end;
+        skid_row   <= emit_row;
+        skid_frame <= frame_num;
+      end
+    end else if (skid_valid) begin
+      tok_valid  <= 1'b1;
+      tok_kind   <= skid_kind;
+      tok_start  <= skid_start;
+      tok_end    <= skid_end;
+      tok_row    <= skid_row;
+      tok_frame  <= skid_frame;
+      skid_valid <= 1'b0;
+    end else begin
+      tok_valid <= emit;
+      if (emit) begin
+        tok_kind  <= emit_kind;
+        tok_start <= emit_start;
+        tok_end   <= emit_end;
+        tok_row   <= emit_row;
+        tok_frame <= frame_num;
+      end
+    end
+  end
+
+endmodule

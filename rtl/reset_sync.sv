@@ -23,7 +23,13 @@ module reset_sync (
     end
   end
 
-  // Scan takes the reset straight from the pin
-  assign rst_n = test_mode ? rst_async_n : stage2;
+  // Scan takes the reset straight from the pin. The bypass is a kit cell so that
+  // synthesis cannot merge the pin into the synchronized reset in functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_async_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

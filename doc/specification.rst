@@ -519,8 +519,10 @@ The orientation theta = atan2(2 M11, M20 - M02) / 2 is computed by CORDIC in
 vectoring mode on integers, as follows.
 
 1. X0 = M20 - M02 and Y0 = 2 M11. If both are 0, theta = 0.
-2. Let b be the larger bit length of abs(X0) and abs(Y0), and h = max(0, b - 20).
-   X = X0 >> h and Y = Y0 >> h, arithmetic shifts (floor).
+2. Let b be the larger bit length of abs(X0) and abs(Y0), and h = b - 20.
+   X = X0 >> h and Y = Y0 >> h, arithmetic shifts (floor), where a negative h is a
+   left shift by -h. Small vectors are scaled up so that the angle keeps its
+   resolution.
 3. z = 0. If X < 0: when Y >= 0, (X, Y, z) = (Y, -X, 51472), otherwise
    (X, Y, z) = (-Y, X, -51472).
 4. For i = 0 to 15: if Y >= 0, (X, Y, z) = (X + (Y >> i), Y - (X >> i), z + A_i),

@@ -242,9 +242,13 @@ def cordic_theta(x0, y0):
     if x0 == 0 and y0 == 0:
         return 0
     length = max(abs(x0).bit_length(), abs(y0).bit_length())
-    shift = max(0, length - 20)
-    x = x0 >> shift
-    y = y0 >> shift
+    shift = length - 20
+    if shift >= 0:
+        x = x0 >> shift
+        y = y0 >> shift
+    else:
+        x = x0 << -shift
+        y = y0 << -shift
     z = 0
     if x < 0:
         if y >= 0:
@@ -518,8 +522,8 @@ def _self_check():
         failures.append("pixel: Hu words not +0")
 
     # Horizontal 2x1 bar: H1 = 1/8, H2 = 1/64, the rest 0. The CORDIC input
-    # (1, 0) is not scaled up, so Y sticks at -1 and theta ends at -1413.
-    failures += _check_blob("bar 2x1", [(10, 5), (11, 5)], theta_exact=-1413, k_exact=0)
+    # (1, 0) is scaled up to 20 bits, so theta lands one unit below zero by floor.
+    failures += _check_blob("bar 2x1", [(10, 5), (11, 5)], theta_exact=-1, k_exact=0)
     moments, extents = record_from_pixels([(10, 5), (11, 5)])
     hu = hu_invariants(moments)
     if hu[0] != 0x3E000000 or hu[1] != 0x3C800000 or any(hu[2:]):

@@ -63,6 +63,8 @@ module feature_cordic #(
   logic signed [20:0] y_input;
   logic [5:0]         x_shift;
   logic [5:0]         y_shift;
+  logic [6:0]         x_length;
+  logic [6:0]         y_length;
   logic               x_zero;
   logic               y_zero;
   logic               have_x;
@@ -86,13 +88,15 @@ module feature_cordic #(
   always_ff @(posedge clk) begin
     if (capture == 2'd1) begin
       x_input <= own_scaled;
-      x_shift <= own_shift;
-      x_zero  <= bitlen_zero;
+      x_shift  <= own_shift;
+      x_length <= bitlen_zero ? 7'd0 : 7'(bitlen);
+      x_zero   <= bitlen_zero;
     end
     if (capture == 2'd2) begin
       y_input <= own_scaled;
-      y_shift <= own_shift;
-      y_zero  <= bitlen_zero;
+      y_shift  <= own_shift;
+      y_length <= bitlen_zero ? 7'd0 : 7'(bitlen);
+      y_zero   <= bitlen_zero;
     end
   end
 
@@ -117,14 +121,20 @@ module feature_cordic #(
   logic signed [20:0] rest;
   logic signed [4:0]  sector;
 
-  // Start: common scaling, then a quarter turn for the left half-plane
+  // Start: common scaling, then a quarter turn for the left half-plane.
+  // Small inputs are scaled up to 20 bits, since a few-bit vector would
+  // leave the angle coarse.
   logic [5:0]         common_shift;
+  logic [6:0]         common_length;
+  logic [5:0]         raise;
   logic signed [23:0] x_start;
   logic signed [23:0] y_start;
 
-  assign common_shift = (x_shift > y_shift) ? x_shift : y_shift;
-  assign x_start      = 24'(x_input) >>> (common_shift - x_shift);
-  assign y_start      = 24'(y_input) >>> (common_shift - y_shift);
+  assign common_shift  = (x_shift > y_shift) ? x_shift : y_shift;
+  assign common_length = (x_length > y_length) ? x_length : y_length;
+  assign raise         = (common_length < 7'd20) ? 6'(7'd20 - common_length) : 6'd0;
+  assign x_start       = (24'(x_input) >>> (common_shift - x_shift)) <<< raise;
+  assign y_start       = (24'(y_input) >>> (common_shift - y_shift)) <<< raise;
 
   logic signed [23:0] x_step;
   logic signed [23:0] y_step;

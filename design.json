@@ -75,14 +75,31 @@
   "bench": {
     "top": "bfe_tb",
     "files": [
+      "tb/bfe_tb_pkg.sv",
+      "tb/bfe_spi_master.sv",
+      "tb/bfe_pixel_source.sv",
+      "tb/bfe_dsc_sink.sv",
       "tb/bfe_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 30,
     "plusargs": [
-      "+test=smoke"
-    ]
+      "+test=workload",
+      "+test=smoke",
+      "+test=shapes +ready=random +seed=1",
+      "+test=port +ready=stalls +seed=2",
+      "+test=port +ready=toggle",
+      "+test=spi",
+      "+test=resets +ready=random +seed=3",
+      "+test=sweep +seed=4",
+      "+test=sweep_thresh +seed=5",
+      "+test=errors",
+      "+test=bist +seed=6"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/bfe_model.py",

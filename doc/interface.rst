@@ -104,7 +104,7 @@ Address  Name          Access  Reset      Content
 0x06     FRAME_COUNT   R       0x0000     Frames completed since reset (wraps)
 0x07     BLOB_COUNT    R       0x0000     Descriptors passed to the port (wraps)
 0x08     BIST_FAIL     R       0x0000     [12:0] fail flag per macro, from the last test
-0x09     EXT_DIRS      R       8          Number of extent directions
+0x09     EXT_DIRS      R       6          Number of extent directions
 =======  ============  ======  =========  ==========================================
 
 CTRL bits are given in the following table.

@@ -47,8 +47,9 @@ mbist          core            March test of all 13 macros through their BIST po
 clk_rst        all             Clock multiplexers, clock divider, reset synchronizers
 =============  ==============  ============================================================
 
-The sizing parameter is ``EXT_DIRS``, the number of extent directions. It is 8, and
-the RTL also builds with 6 and 10. It must be even, because the rotated box uses
+The sizing parameter is ``EXT_DIRS``, the number of extent directions. The chip is
+built with 6, the value whose synthesized cell count came nearest the planned
+32,000 cells (section 13.1), and the RTL also builds with 8 and 10. It must be even, because the rotated box uses
 direction k and its perpendicular k + EXT_DIRS/2.
 
 2 Clocks, Resets and Modes
@@ -634,6 +635,27 @@ The pixel front end lies on the west edge, the labeler and its three macros in a
 band between it and the strips, the feature unit and the descriptor port above the
 east column, and SPI, registers, BIST control and resets in a south band. The 350 x
 350 um keep-out at the core's north-east corner holds fill alone.
+
+13.1 Size
+---------
+
+The first synthesis of the whole chip, for area without timing, gave the cell
+counts in the following table for each value of EXT_DIRS (pads and macros
+included). EXT_DIRS = 6 comes nearest the planned 32,000 cells and is the built
+value.
+
+========  =======  =========
+EXT_DIRS  Cells    Registers
+========  =======  =========
+6         79,136   13,299
+8         81,726   13,543
+10        84,231   13,859
+========  =======  =========
+
+The units came out above the plan's estimates: the labeler's per-label vectors
+alone take about 13,400 cells, the moment generator's multipliers about 15,000
+and the feature unit about 16,600. The outline follows from the measured areas at
+RTL freeze.
 
 14 Timing Budget
 ================

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module bfe_chip #(
-  parameter int EXT_DIRS = 8
+  parameter int EXT_DIRS = 6
 ) (
   // System and test
   input  wire        clk,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module bfe_core #(
-  parameter int EXT_DIRS = 8
+  parameter int EXT_DIRS = 6
 ) (
   input  logic        clk,
   input  logic        pix_clk,

@@ -371,7 +371,7 @@ module acc_bank #(
   // Checks
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       a_port_once   : assert ($onehot0({read_issue, read_b, write_short, write_merge}));
       a_one_issue   : assert (!(op_fire && close_fire));

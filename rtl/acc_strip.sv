@@ -175,7 +175,7 @@ module acc_strip #(
     assign sum                    = {1'b0, left[MOMENT_W-1:0]} + {1'b0, right[MOMENT_W-1:0]};
     assign combined[MOMENT_W-1:0] = sum[MOMENT_W-1:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
       if (rst_n) begin
         a_moment_width : assert (!(run_2 | merge_4) || !sum[MOMENT_W]);
       end

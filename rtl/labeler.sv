@@ -96,6 +96,7 @@ module labeler (
   logic [7:0]  pending_frame;
   logic        split_end;
   logic        late_frame_end;
+  logic        swap;
 
   assign tok_ready      = !intake_hold && (run_count < 3'(RUN_DEPTH)) && (mg_count < 2'(MG_DEPTH));
   assign accept         = tok_valid && tok_ready;
@@ -147,7 +148,6 @@ module labeler (
   // ==========================================================================
   // Overlap scan and items
   // ==========================================================================
-  logic        swap;
   logic        frame_mode;
   logic        cur_sel;
   logic [9:0]  prev_count;
@@ -694,7 +694,7 @@ module labeler (
   end
 
   // Invariants
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       a_row_room    : assert (!row_write || cur_count < 10'(ROW_LIMIT));
       a_swap_quiet  : assert (!swap || (!row_write && !op_push && !marker));

@@ -88,7 +88,7 @@ module labeler_alloc (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       a_take_valid : assert (!take || label_valid);
     end

@@ -40,7 +40,7 @@ module labeler_fifo #(
   end
 
   // Checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       a_no_overflow  : assert (!push || pop || count < COUNT_W'(DEPTH));
       a_no_underflow : assert (!pop || count != '0);

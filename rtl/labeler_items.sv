@@ -343,7 +343,7 @@ module labeler_items #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       a_push_room : assert (!push || count < COUNT_W'(DEPTH));
       a_pop_item  : assert (!pop || count != '0);

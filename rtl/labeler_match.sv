@@ -251,7 +251,7 @@ module labeler_match (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       a_entry_spare  : assert (!fetch_stage2 || !prev_data[31]);
       a_marker_alone : assert (!(run_pop && run_kind != TOK_RUN) || !run_held);

@@ -464,7 +464,7 @@ module labeler_union (
 
   assign merge_push = op_push_d && (op_kind_d == OP_MERGE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       a_merge_ranked : assert (!merge_push || (s_rank_ok && op_label_a_d != op_label_b_d));
       a_rank_bound   : assert (!merge_push || merged_rank < 4'd10);

@@ -126,7 +126,7 @@ module labeler_vectors (
   end
 
   // Invariants
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       a_take_free      : assert (!(write_valid && write_new) || free[write_label]);
       a_release_closed : assert (!release_valid || (!free[release_label]

@@ -1,0 +1,30 @@
+# ==============================================================================
+# tools.mk : how each stage's tool is invoked
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Programs
+# ------------------------------------------------------------------------------
+SYNTH_TOOL   := gatesyn
+PNR_TOOL     := laypnr
+EQUIV_TOOL   := eqcheck
+SIM_TOOL     := poppy
+IMAGE_TOOL   := openroad
+
+# ------------------------------------------------------------------------------
+# Commands by stage
+# ------------------------------------------------------------------------------
+# synthesis: $(call run_synth,LOG)
+run_synth    = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
+# place and route: $(call run_pnr,SCRIPT,LOG)
+run_pnr      = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+# pictures: $(call run_image,SCRIPT,LOG)
+run_image    = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash $(1) > $(2) 2>&1
+# equivalence: $(call run_equiv,FOLDER,LOG)
+run_equiv    = python3 tools/eqcheck_job.py $(1) && (cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(2) 2>&1)
+
+# ------------------------------------------------------------------------------
+# Log checks
+# ------------------------------------------------------------------------------
+# Lines of a log that mean a constraint matched nothing or an object was missed.
+SDC_MISS_PATTERN := STA-03(49|51|61|63|66)|STA-047[0-9]|nothing is named|names nothing

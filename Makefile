@@ -1,0 +1,138 @@
+# ==============================================================================
+# Makefile : bfe_chip implementation flow
+# ==============================================================================
+
+include flow/settings.mk
+include tools/tools.mk
+
+DESIGN_JSON ?= design.json
+FUNC_SDC    ?= constraints/func.sdc
+BUILD       := build/flow
+
+json_field  = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))[sys.argv[2]]; \
+              print(" ".join(v) if isinstance(v, list) else v)' $(DESIGN_JSON) $(1))
+ifneq ($(wildcard $(DESIGN_JSON)),)
+DESIGN_TOP  := $(call json_field,top)
+RTL_FILES   := $(call json_field,files)
+endif
+
+SYNTH_DIR   := $(BUILD)/synth
+STAGE_DIR   := $(BUILD)/pnr
+LOG_DIR     := $(BUILD)/logs
+REPORT_DIR  := $(BUILD)/reports
+NETLIST     := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+.EXPORT_ALL_VARIABLES:
+unexport json_field stamp_on_hash
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place image ci-flow equiv clean-flow FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Stamps on content
+# ------------------------------------------------------------------------------
+# A stage reruns when the sums of its inputs change, not when their dates do.
+# The sum file is rewritten only when its text changes, so make sees a new date
+# on it exactly then.
+define stamp_on_hash
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+build/.present:
+	@test -L build -o -d build || { echo "build/ must link to a folder under /var/cache"; exit 1; }
+	@test -d build/ || mkdir -p "$$(readlink build)"
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+synth: $(SYNTH_DIR)/done
+
+$(BUILD)/synth.sum: $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/settings.mk \
+                    build/.present FORCE
+	$(stamp_on_hash)
+
+$(SYNTH_DIR)/done: $(BUILD)/synth.sum
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	@start=$$(date +%s); \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) $(call run_synth,$(LOG_DIR)/synth.log) \
+	    || { tail -20 $(LOG_DIR)/synth.log; exit 1; }; \
+	echo "synthesis of $(DESIGN_TOP) $$(( $$(date +%s) - start )) s"
+	@grep -h "^cells\|^area\|^worst" $(SYNTH_DIR)/results.rpt
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Floorplan: outline and pads, macros, scan flops, power grid
+# ------------------------------------------------------------------------------
+floorplan: $(STAGE_DIR)/4_pdn.odb
+
+PNR_COMMON := flow/common.tcl flow/settings.mk tools/tools.mk
+
+$(NETLIST): $(SYNTH_DIR)/done ;
+
+$(BUILD)/1_floorplan.sum: $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl flow/bondpad_70x70.lef $(PNR_COMMON) FORCE
+	$(stamp_on_hash)
+
+$(BUILD)/2_macros.sum: $(STAGE_DIR)/1_floorplan.odb flow/macros.tcl $(PNR_COMMON) FORCE
+	$(stamp_on_hash)
+
+$(BUILD)/3_scan.sum: $(STAGE_DIR)/2_macros.odb flow/scan.tcl $(PNR_COMMON) FORCE
+	$(stamp_on_hash)
+
+$(BUILD)/4_pdn.sum: $(STAGE_DIR)/3_scan.odb flow/pdn.tcl $(PNR_COMMON) FORCE
+	$(stamp_on_hash)
+
+$(BUILD)/5_place.sum: $(STAGE_DIR)/4_pdn.odb flow/place.tcl flow/stitch.tcl $(PNR_COMMON) FORCE
+	$(stamp_on_hash)
+
+# Each stage reads the checkpoint of the one before it from STAGE_DIR.
+$(STAGE_DIR)/%.odb: $(BUILD)/%.sum
+	@mkdir -p $(STAGE_DIR) $(LOG_DIR)
+	@start=$$(date +%s); \
+	NETLIST=$(NETLIST) $(call run_pnr,flow/$(word 2,$(subst _, ,$*)).tcl,$(LOG_DIR)/$*.log) \
+	    || { tail -20 $(LOG_DIR)/$*.log; rm -f $@; exit 1; }; \
+	echo "stage $* $$(( $$(date +%s) - start )) s"
+	@test -f $@
+
+# ------------------------------------------------------------------------------
+# Placement and its picture
+# ------------------------------------------------------------------------------
+place: $(STAGE_DIR)/5_place.odb image
+
+image: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(STAGE_DIR)/5_place.odb flow/image.tcl
+	@IMAGE_DEF=$(STAGE_DIR)/5_place.def IMAGE_FILE=$@ $(call run_image,flow/image.tcl,$(LOG_DIR)/image.log) \
+	    || { tail -20 $(LOG_DIR)/image.log; exit 1; }
+	@test -f $@
+
+# ------------------------------------------------------------------------------
+# Continuous integration: synthesis through global placement, then checks
+# ------------------------------------------------------------------------------
+ci-flow: $(STAGE_DIR)/5_place.odb flow/checks.tcl
+	@$(call run_pnr,flow/checks.tcl,$(LOG_DIR)/checks.log) || { grep "^checks:" $(LOG_DIR)/checks.log; exit 1; }
+	@if grep -E -n "$(SDC_MISS_PATTERN)" $(LOG_DIR)/synth.log $(LOG_DIR)/[1-5]_*.log $(LOG_DIR)/checks.log; then \
+	    echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	@grep "^checks:" $(LOG_DIR)/checks.log
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL, scan held off
+# ------------------------------------------------------------------------------
+# The check refuses paths through links, so it runs in the real build folder.
+equiv: $(STAGE_DIR)/5_place.odb
+	@folder=$$(readlink -f $(BUILD))/equiv; \
+	rm -rf $$folder && mkdir -p $$folder/in && \
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/reference.findings \
+	    $(STAGE_DIR)/5_place.v $$folder/in/ && \
+	cp -r $(SYNTH_DIR)/hints $$folder/in/ && \
+	$(call run_equiv,$$folder,$(abspath $(LOG_DIR))/equiv.log) \
+	    || { tail -30 $(LOG_DIR)/equiv.log; exit 1; }
+	@tail -1 $(LOG_DIR)/equiv.log
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

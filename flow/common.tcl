@@ -1,0 +1,34 @@
+# ==============================================================================
+# common.tcl : loading and saving of flow stages
+# ==============================================================================
+
+proc read_libraries {} {
+    foreach lib $::env(LIB_SLOW) {
+        read_liberty $lib
+    }
+}
+
+proc set_estimate_rc {} {
+    set_wire_rc -signal -layers $::env(WIRE_RC_LAYERS)
+    set_wire_rc -clock -layers $::env(WIRE_RC_LAYERS)
+}
+
+proc open_stage {name} {
+    read_db $::env(STAGE_DIR)/$name.odb
+    read_libraries
+    read_sdc $::env(FUNC_SDC)
+    set_estimate_rc
+}
+
+proc save_stage {name} {
+    write_db $::env(STAGE_DIR)/$name.odb
+    write_def $::env(STAGE_DIR)/$name.def
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

@@ -136,3 +136,61 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Vectors of the testbench from the reference model
+# ------------------------------------------------------------------------------
+.PHONY: vectors cases ci ci-model ci-vectors ci-signoff ci-early ci-floorplan ci-fault
+
+cases:
+	python3 tests/cases/make_cases.py
+
+vectors:
+	python3 tb/gen_vectors.py
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Each step records PASS or FAIL in build/ci/results; the last line counts them.
+CI_DIR     := build/ci
+CI_RECORD   = echo "$(1) $$( $(2) > $(CI_DIR)/$(1).log 2>&1 && echo PASS || echo FAIL)" >> $(CI_DIR)/results; \
+              tail -1 $(CI_DIR)/results
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && : > $(CI_DIR)/results
+	@$(call CI_RECORD,model,$(MAKE) --no-print-directory ci-model)
+	@$(call CI_RECORD,vectors,$(MAKE) --no-print-directory ci-vectors)
+	@$(call CI_RECORD,signoff,$(MAKE) --no-print-directory ci-signoff)
+	@$(call CI_RECORD,flow,$(MAKE) --no-print-directory ci-flow)
+	@$(call CI_RECORD,equivalence,$(MAKE) --no-print-directory equiv)
+	@$(call CI_RECORD,early,$(MAKE) --no-print-directory ci-early)
+	@$(call CI_RECORD,floorplan,$(MAKE) --no-print-directory ci-floorplan)
+	@$(call CI_RECORD,floorplan_fault,$(MAKE) --no-print-directory ci-fault)
+	@passed=$$(grep -c " PASS$$" $(CI_DIR)/results); failed=$$(grep -c " FAIL$$" $(CI_DIR)/results); \
+	grep " FAIL$$" $(CI_DIR)/results | while read name verdict; do echo "--- $$name"; tail -15 $(CI_DIR)/$$name.log; done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-model:
+	python3 model/feature.py
+	python3 -m model.selftest
+
+# The committed vectors must be those that the committed model gives.
+ci-vectors:
+	python3 tb/gen_vectors.py --out $(CI_DIR)/vectors
+	diff -r tb/vectors $(CI_DIR)/vectors
+
+ci-signoff:
+	signoff run signoff/bfe_chip.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+
+ci-early: $(STAGE_DIR)/5_place.odb
+	signoff run signoff/bfe_chip.toml --early $(STAGE_DIR)/5_place.def --out $(CI_DIR)/early
+
+ci-floorplan: $(STAGE_DIR)/5_place.odb
+	python3 scripts/check_floorplan.py $(STAGE_DIR)/5_place.def
+
+# The floorplan check must fail on a placed design with a cell in the keep-out.
+ci-fault: $(STAGE_DIR)/5_place.odb
+	cp $(STAGE_DIR)/5_place.def $(CI_DIR)/keepout_fault.def
+	python3 tests/faults/cell_in_keepout.py $(CI_DIR)/keepout_fault.def
+	! python3 scripts/check_floorplan.py $(CI_DIR)/keepout_fault.def > $(CI_DIR)/keepout_fault.log 2>&1
+	grep -q "lies in it" $(CI_DIR)/keepout_fault.log

@@ -32,3 +32,11 @@ proc microns {dbu} {
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Scan twins of the plain flip-flops
+array set ::scan_twin {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}

@@ -22,8 +22,12 @@ set db    [ord::get_db]
 # ------------------------------------------------------------------------------
 set cell_area  0.0
 set macro_area 0.0
+# Flip-flops count at the area of their scan twins, which replace them later.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[info exists ::scan_twin([$master getName])]} {
+        set master [$db findMaster $::scan_twin([$master getName])]
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     switch -glob [$master getType] {
         BLOCK*  { set macro_area [expr {$macro_area + $area}] }

@@ -8,13 +8,6 @@ open_stage 2_macros
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-array set scan_twin {
-    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
-}
-
 # ------------------------------------------------------------------------------
 # Scan enable on the core side of its pad
 # ------------------------------------------------------------------------------
@@ -44,7 +37,7 @@ set swapped 0
 set tie_net ""
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![info exists scan_twin($master)]} {
+    if {![info exists ::scan_twin($master)]} {
         continue
     }
     # The scan twin has two pins more, so the cell is made anew under its name.
@@ -56,7 +49,7 @@ foreach inst [$block getInsts] {
         }
     }
     odb::dbInst_destroy $inst
-    set inst [odb::dbInst_create $block [$db findMaster $scan_twin($master)] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $::scan_twin($master)] $name]
     foreach {pin net} $pins {
         [$inst findITerm $pin] connect $net
     }

@@ -23,22 +23,74 @@ module moment_gen #(
   output logic [24*EXT_DIRS-1:0] ctb_ext
 );
 
-  localparam int          CREDITS     = 8;
-  localparam int          BUFFER      = 3;
-  localparam logic [29:0] INVERSE_3   = 30'h2AAAAAAB;
+  localparam int CREDITS = 8;
+  localparam int QUEUE   = 5;
 
   // ==========================================================================
-  // Credits
+  // Step control
   // ==========================================================================
 
-  // A run holds a credit from acceptance until the bank pops it. The five
-  // pipeline stages and a three-entry run buffer hold the eight runs, so the
-  // buffer never overflows.
+  // A run passes step A and step B, two cycles each, and every multiplier
+  // serves phase 0 and phase 1 of a step. The head takes the first half of
+  // a result at the end of phase 0 of step B and the rest one cycle later,
+  // so phase 0 of a run in step B waits until the head is free.
+  logic phase;
+  logic run_a;
+  logic run_b;
+  logic head_valid;
+  logic idle;
+  logic step_end;
+  logic proceed;
+  logic load_first;
+  logic load_second;
+  logic load_a;
+  logic queue_pop;
+  logic [2:0] queued;
+
+  assign idle        = ~run_a & ~run_b;
+  assign step_end    = phase | idle;
+  assign proceed     = ~run_b | ~head_valid | ctb_pop;
+  assign load_first  = ~phase & run_b & proceed;
+  assign load_second = phase & run_b;
+  assign queue_pop   = step_end & (queued != 3'd0);
+  assign load_a      = queue_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase      <= 1'b0;
+      run_a      <= 1'b0;
+      run_b      <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      phase <= ~phase & ~idle & proceed;
+      if (step_end) begin
+        run_a <= (queued != 3'd0);
+        run_b <= run_a;
+      end
+      if (load_second)
+        head_valid <= 1'b1;
+      else if (ctb_pop)
+        head_valid <= 1'b0;
+    end
+  end
+
+  assign ctb_valid = head_valid;
+
+  // ==========================================================================
+  // Credits and run queue
+  // ==========================================================================
+
+  // A run holds a credit from acceptance until the bank pops it. The queue,
+  // steps A and B and the head hold the eight runs. While step B hands its
+  // run to the head, that run sits in both, so the queue alone also gates
+  // acceptance.
   logic       accept;
   logic [3:0] committed;
+  logic [2:0] queue_write;
+  logic [2:0] queue_read;
 
+  assign mg_ready = (committed != 4'(CREDITS)) & ((queued != 3'(QUEUE)) | queue_pop);
   assign accept   = mg_valid & mg_ready;
-  assign mg_ready = (committed != 4'(CREDITS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -49,257 +101,241 @@ module moment_gen #(
       committed <= committed - 4'd1;
   end
 
-  // ==========================================================================
-  // Run buffer
-  // ==========================================================================
-
-  logic [10:0] buffer_start [BUFFER];
-  logic [10:0] buffer_end   [BUFFER];
-  logic [9:0]  buffer_row   [BUFFER];
-  logic [1:0]  buffer_write;
-  logic [1:0]  buffer_read;
-  logic [1:0]  buffered;
-  logic        buffer_pop;
-  logic [10:0] start_0;
-  logic [10:0] end_0;
-  logic [9:0]  row_0;
+  logic [10:0] queue_start [QUEUE];
+  logic [10:0] queue_end   [QUEUE];
+  logic [9:0]  queue_row   [QUEUE];
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      buffer_start[buffer_write] <= mg_start;
-      buffer_end[buffer_write]   <= mg_end;
-      buffer_row[buffer_write]   <= mg_row;
+      queue_start[queue_write] <= mg_start;
+      queue_end[queue_write]   <= mg_end;
+      queue_row[queue_write]   <= mg_row;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_write <= '0;
-      buffer_read  <= '0;
-      buffered     <= '0;
+      queue_write <= '0;
+      queue_read  <= '0;
+      queued      <= '0;
     end else begin
       if (accept)
-        buffer_write <= (buffer_write == 2'(BUFFER - 1)) ? 2'd0 : buffer_write + 2'd1;
-      if (buffer_pop)
-        buffer_read <= (buffer_read == 2'(BUFFER - 1)) ? 2'd0 : buffer_read + 2'd1;
-      if (accept & ~buffer_pop)
-        buffered <= buffered + 2'd1;
-      else if (buffer_pop & ~accept)
-        buffered <= buffered - 2'd1;
+        queue_write <= (queue_write == 3'(QUEUE - 1)) ? 3'd0 : queue_write + 3'd1;
+      if (queue_pop)
+        queue_read <= (queue_read == 3'(QUEUE - 1)) ? 3'd0 : queue_read + 3'd1;
+      if (accept & ~queue_pop)
+        queued <= queued + 3'd1;
+      else if (queue_pop & ~accept)
+        queued <= queued - 3'd1;
     end
   end
 
-  assign start_0 = buffer_start[buffer_read];
-  assign end_0   = buffer_end[buffer_read];
-  assign row_0   = buffer_row[buffer_read];
+  logic [10:0] next_start;
+  logic [10:0] next_end;
+  logic [9:0]  next_row;
 
-  // ==========================================================================
-  // Pipeline
-  // ==========================================================================
-
-  // Stage k takes new data when it is empty or its content moves on. Stage 5
-  // is the output register that the bank pops.
-  logic [5:1] valid;
-  logic [5:1] take;
-
-  assign take[5]    = ~valid[5] | ctb_pop;
-  assign take[4]    = ~valid[4] | take[5];
-  assign take[3]    = ~valid[3] | take[4];
-  assign take[2]    = ~valid[2] | take[3];
-  assign take[1]    = ~valid[1] | take[2];
-  assign buffer_pop = take[1] & (buffered != 2'd0);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid <= '0;
-    else begin
-      if (take[1])
-        valid[1] <= (buffered != 2'd0);
-      if (take[2])
-        valid[2] <= valid[1];
-      if (take[3])
-        valid[3] <= valid[2];
-      if (take[4])
-        valid[4] <= valid[3];
-      if (take[5])
-        valid[5] <= valid[4];
+  always_comb begin
+    next_start = queue_start[0];
+    next_end   = queue_end[0];
+    next_row   = queue_row[0];
+    for (int i = 1; i < QUEUE; i++) begin
+      if (queue_read == 3'(i)) begin
+        next_start = queue_start[i];
+        next_end   = queue_end[i];
+        next_row   = queue_row[i];
+      end
     end
   end
 
-  // Stage 1: e(e+1), s(s-1), pixel count
-  logic [20:0] end_product_1;
-  logic [20:0] start_product_1;
-  logic [10:0] count_1;
-  logic [10:0] start_1;
-  logic [10:0] end_1;
-  logic [9:0]  row_1;
+  // ==========================================================================
+  // Step A
+  // ==========================================================================
+
+  logic [10:0] start_a;
+  logic [10:0] end_a;
+  logic [9:0]  row_a;
 
   always_ff @(posedge clk) begin
-    if (buffer_pop) begin
-      end_product_1   <= 21'(end_0) * 21'(end_0) + 21'(end_0);
-      start_product_1 <= 21'(start_0) * 21'(start_0) - 21'(start_0);
-      count_1         <= end_0 - start_0 + 11'd1;
-      start_1         <= start_0;
-      end_1           <= end_0;
-      row_1           <= row_0;
+    if (load_a) begin
+      start_a <= next_start;
+      end_a   <= next_end;
+      row_a   <= next_row;
     end
   end
 
-  // Stage 2: 6 F2 at both ends, S1, F1(e) + F1(s-1), y S0
-  logic [20:0] product_difference;
+  // Pixel count n and a = floor((n + 1) / 3), which is the third of whichever
+  // of n - 1, n and n + 1 is a multiple of 3. v is n - 1, n or n + 1, the
+  // two of them that a does not divide.
+  logic [10:0] count_a;
+  logic [11:0] count_plus;
+  logic [8:0]  third;
+  logic [1:0]  residue;
+  logic [10:0] neighbour;
+
+  assign count_a    = end_a - start_a + 11'd1;
+  assign count_plus = 12'(count_a) + 12'd1;
+  assign third      = 9'(count_plus / 12'd3);
+  assign residue    = 2'(count_plus % 12'd3);
+  assign neighbour  = count_a + 11'(residue) - 11'd1;
+
+  // x (x + 1) for x = e in phase 0 and x = s - 1 in phase 1, which is
+  // s (s - 1). At s = 0 the decrement stops at 0, giving the same 0.
+  logic [10:0] start_prior;
+  logic [10:0] square_in;
+  logic [20:0] pronic;
+
+  assign start_prior = start_a - 11'(start_a != 11'd0);
+  assign square_in   = phase ? start_prior : end_a;
+  assign pronic      = 21'(square_in) * 21'(square_in) + 21'(square_in);
+
+  // Small multiplier: y n in phase 0, a v in phase 1
+  logic [9:0]  small_left;
+  logic [10:0] small_right;
+  logic [20:0] small_product;
+  logic [20:0] end_product_0;
+  logic [20:0] m01_0;
+  logic [8:0]  third_0;
+  logic [10:0] neighbour_0;
+  logic        exact_0;
+
+  assign small_left    = phase ? 10'(third_0) : row_a;
+  assign small_right   = phase ? neighbour_0 : count_a;
+  assign small_product = 21'(small_left) * 21'(small_right);
+
+  // Phase 0 results, read in phase 1 and in phase 0 of step B
+  always_ff @(posedge clk) begin
+    if (~phase & proceed & run_a) begin
+      end_product_0 <= pronic;
+      m01_0         <= small_product;
+      third_0       <= third;
+      neighbour_0   <= neighbour;
+      exact_0       <= (residue == 2'd1);
+    end
+  end
+
+  // Phase 1: 2 S1, 2 T and the factor D of 2 S2
   logic [21:0] product_total;
-  logic [11:0] start_odd;
-  logic [31:0] end_cube_2;
-  logic [31:0] start_cube_2;
-  logic [19:0] sum1_2;
-  logic [20:0] f1_total_2;
-  logic [20:0] m01_2;
-  logic [10:0] start_2;
-  logic [10:0] end_2;
-  logic [9:0]  row_2;
+  logic [20:0] product_difference;
+  logic [21:0] sum2_factor;
 
-  assign product_difference = end_product_1 - start_product_1;
-  assign product_total      = 22'(end_product_1) + 22'(start_product_1);
+  assign product_total      = 22'(end_product_0) + 22'(pronic);
+  assign product_difference = end_product_0 - pronic;
 
-  // For s = 0 the start product is zero, so the wrapped 2s - 1 does not matter.
-  assign start_odd = {start_1, 1'b1} - 12'd2;
+  // 2 S2 = n (2 T - a v) + a when 3 divides n, and n (2 T - a v) otherwise,
+  // with T = F1(e) + F1(s-1). Only n + 1 is ever divided by 3.
+  assign sum2_factor = product_total - 22'(small_product);
 
-  always_ff @(posedge clk) begin
-    if (take[2] & valid[1]) begin
-      end_cube_2   <= 32'(end_product_1) * 32'({end_1, 1'b1});
-      start_cube_2 <= 32'(start_product_1) * 32'(start_odd);
-      sum1_2       <= 20'(product_difference >> 1);
-      f1_total_2   <= 21'(product_total >> 1);
-      m01_2        <= 21'(row_1) * 21'(count_1);
-      start_2      <= start_1;
-      end_2        <= end_1;
-      row_2        <= row_1;
-    end
-  end
+  // ==========================================================================
+  // Shared wide multiplier
+  // ==========================================================================
 
-  // Stage 3: 3 S2, y S1, y^2 S0, S3 in two halves
-  logic [31:0] cube_difference;
-  logic [29:0] sum2_triple_3;
-  logic [29:0] m11_3;
-  logic [30:0] m02_3;
-  logic [30:0] m30_low_3;
-  logic [30:0] m30_high_3;
-  logic [19:0] sum1_3;
-  logic [20:0] m01_3;
-  logic [10:0] start_3;
-  logic [10:0] end_3;
-  logic [9:0]  row_3;
+  // Phase 0: n D of the run in step B. Phase 1: y (y n) of the run in step A.
+  logic [10:0] count_b;
+  logic [21:0] sum2_factor_b;
+  logic [8:0]  sum2_extra_b;
+  logic [10:0] wide_left;
+  logic [21:0] wide_right;
+  logic [8:0]  wide_extra;
+  logic [30:0] wide_product;
 
-  assign cube_difference = end_cube_2 - start_cube_2;
+  assign wide_left    = phase ? 11'(row_a) : count_b;
+  assign wide_right   = phase ? 22'(m01_0) : sum2_factor_b;
+  assign wide_extra   = phase ? 9'd0 : sum2_extra_b;
+  assign wide_product = 31'(wide_left) * 31'(wide_right) + 31'(wide_extra);
+
+  // ==========================================================================
+  // Step B
+  // ==========================================================================
+
+  logic [10:0] start_b;
+  logic [10:0] end_b;
+  logic [9:0]  row_b;
+  logic [19:0] m10_b;
+  logic [20:0] f1_total_b;
 
   always_ff @(posedge clk) begin
-    if (take[3] & valid[2]) begin
-      sum2_triple_3 <= 30'(cube_difference >> 1);
-      m11_3         <= 30'(row_2) * 30'(sum1_2);
-      m02_3         <= 31'(row_2) * 31'(m01_2);
-      m30_low_3     <= 31'(f1_total_2) * 31'(sum1_2[9:0]);
-      m30_high_3    <= 31'(f1_total_2) * 31'(sum1_2[19:10]);
-      sum1_3        <= sum1_2;
-      m01_3         <= m01_2;
-      start_3       <= start_2;
-      end_3         <= end_2;
-      row_3         <= row_2;
-    end
-  end
-
-  // Stage 4: S2, S3, y^2 S1, y^3 S0
-  logic [29:0] sum2_4;
-  logic [39:0] m30_4;
-  logic [39:0] m12_4;
-  logic [40:0] m03_4;
-  logic [19:0] sum1_4;
-  logic [20:0] m01_4;
-  logic [29:0] m11_4;
-  logic [30:0] m02_4;
-  logic [10:0] start_4;
-  logic [10:0] end_4;
-  logic [9:0]  row_4;
-
-  always_ff @(posedge clk) begin
-    if (take[4] & valid[3]) begin
-      // 3 S2 is an exact multiple of 3, so multiplying by the inverse of 3
-      // modulo 2^30 divides it without a divider.
-      sum2_4  <= sum2_triple_3 * INVERSE_3;
-      m30_4   <= 40'(m30_low_3) + 40'({m30_high_3, 10'd0});
-      m12_4   <= 40'(row_3) * 40'(m11_3);
-      m03_4   <= 41'(row_3) * 41'(m02_3);
-      sum1_4  <= sum1_3;
-      m01_4   <= m01_3;
-      m11_4   <= m11_3;
-      m02_4   <= m02_3;
-      start_4 <= start_3;
-      end_4   <= end_3;
-      row_4   <= row_3;
+    if (phase & run_a) begin
+      start_b       <= start_a;
+      end_b         <= end_a;
+      row_b         <= row_a;
+      count_b       <= count_a;
+      m10_b         <= 20'(product_difference >> 1);
+      f1_total_b    <= 21'(product_total >> 1);
+      sum2_factor_b <= sum2_factor;
+      sum2_extra_b  <= exact_0 ? third_0 : 9'd0;
     end
   end
 
   // ==========================================================================
-  // Output register
+  // Head register
   // ==========================================================================
 
-  // Moments are held at the widths one run can reach. m00 and the extents
-  // are formed from the run itself at the output.
-  typedef struct packed {
-    logic [40:0] m03;
-    logic [39:0] m12;
-    logic [39:0] m21;
-    logic [39:0] m30;
-    logic [30:0] m02;
-    logic [29:0] m11;
-    logic [29:0] m20;
-    logic [20:0] m01;
-    logic [19:0] m10;
-    logic [9:0]  row;
-    logic [10:0] run_end;
-    logic [10:0] run_start;
-  } output_t;
+  logic [10:0] head_m00;
+  logic [19:0] head_m10;
+  logic [20:0] head_m01;
+  logic [29:0] head_m20;
+  logic [29:0] head_m11;
+  logic [30:0] head_m02;
+  logic [39:0] head_m30;
+  logic [39:0] head_m21;
+  logic [39:0] head_m12;
+  logic [40:0] head_m03;
 
-  output_t head;
+  // The wide multiplier delivers y2n at the end of step A and 2 S2 at the
+  // end of phase 0 of step B, so one register feeds the row cube product
+  // without a select.
+  logic [30:0] cube_operand;
 
-  // Stage 5: y S2
   always_ff @(posedge clk) begin
-    if (take[5] & valid[4]) begin
-      head.m03       <= m03_4;
-      head.m12       <= m12_4;
-      head.m21       <= 40'(row_4) * 40'(sum2_4);
-      head.m30       <= m30_4;
-      head.m02       <= m02_4;
-      head.m11       <= m11_4;
-      head.m20       <= sum2_4;
-      head.m01       <= m01_4;
-      head.m10       <= sum1_4;
-      head.row       <= row_4;
-      head.run_end   <= end_4;
-      head.run_start <= start_4;
-    end
+    if ((phase & run_a) | load_first)
+      cube_operand <= wide_product;
   end
 
-  assign ctb_valid = valid[5];
+  // Row products: y y2n then y 2 S2, y S1 then y (y S1)
+  logic [40:0] row_cube;
+  logic [39:0] row_square;
 
-  // ==========================================================================
-  // Moment fields
-  // ==========================================================================
+  assign row_cube   = 41'(row_b) * 41'(cube_operand);
+  assign row_square = 40'(row_b) * 40'(phase ? head_m11 : 30'(m10_b));
 
-  logic [10:0] head_count;
+  // S3 = S1 T in two halves of S1, the upper one added onto the lower
+  logic [9:0]  cube_digit;
+  logic [29:0] cube_carry;
+  logic [30:0] cube_product;
 
-  assign head_count = head.run_end - head.run_start + 11'd1;
+  assign cube_digit   = phase ? m10_b[19:10] : m10_b[9:0];
+  assign cube_carry   = phase ? head_m30[39:10] : 30'd0;
+  assign cube_product = 31'(f1_total_b) * 31'(cube_digit) + 31'(cube_carry);
+
+  always_ff @(posedge clk) begin
+    if (load_first) begin
+      head_m00 <= count_b;
+      head_m10 <= m10_b;
+      head_m01 <= m01_0;
+      head_m02 <= cube_operand;
+      head_m11 <= row_square[29:0];
+      head_m03 <= row_cube;
+      head_m30 <= 40'(cube_product);
+    end
+    if (load_second) begin
+      head_m20 <= cube_operand[30:1];
+      head_m21 <= row_cube[40:1];
+      head_m12 <= row_square;
+      head_m30 <= {cube_product[29:0], head_m30[9:0]};
+    end
+  end
 
   assign ctb_mom = {
-    49'(head.m03),
-    49'(head.m12),
-    49'(head.m21),
-    50'(head.m30),
-    39'(head.m02),
-    39'(head.m11),
-    40'(head.m20),
-    30'(head.m01),
-    30'(head.m10),
-    21'(head_count)
+    49'(head_m03),
+    49'(head_m12),
+    49'(head_m21),
+    50'(head_m30),
+    39'(head_m02),
+    39'(head_m11),
+    40'(head_m20),
+    30'(head_m01),
+    30'(head_m10),
+    21'(head_m00)
   };
 
   // ==========================================================================
@@ -314,44 +350,42 @@ module moment_gen #(
     return -1;
   endfunction
 
-  // Every cosine and sine of the table is one of the cosines of the first
-  // quadrant, so only those multiples of x and y are formed.
-  logic [23:0] start_multiple [EXT_DIRS/2 + 1];
-  logic [23:0] end_multiple   [EXT_DIRS/2 + 1];
-  logic [23:0] row_multiple   [EXT_DIRS/2 + 1];
+  // Projections of s in phase 0 and of e in phase 1. Every cosine and sine
+  // is one of the cosines of the first quadrant, so only those multiples of
+  // x and y are formed.
+  logic [10:0] project_x;
+  logic [23:0] x_multiple   [EXT_DIRS/2 + 1];
+  logic [23:0] row_multiple [EXT_DIRS/2 + 1];
+
+  assign project_x = phase ? end_b : start_b;
 
   for (genvar d = 0; d <= EXT_DIRS / 2; d++) begin : g_multiple
     localparam int COS = bfe_pkg::proj_c(EXT_DIRS, d);
 
-    assign start_multiple[d] = 24'(head.run_start) * 24'(COS);
-    assign end_multiple[d]   = 24'(head.run_end) * 24'(COS);
-    assign row_multiple[d]   = 24'(head.row) * 24'(COS);
+    assign x_multiple[d]   = 24'(project_x) * 24'(COS);
+    assign row_multiple[d] = 24'(row_b) * 24'(COS);
   end
 
   for (genvar k = 0; k < EXT_DIRS; k++) begin : g_direction
-    localparam int COS       = bfe_pkg::proj_c(EXT_DIRS, k);
-    localparam int SIN       = bfe_pkg::proj_s(EXT_DIRS, k);
-    localparam int OFFSET    = bfe_pkg::proj_off(EXT_DIRS, k);
-    localparam int X_INDEX   = cosine_index((COS < 0) ? -COS : COS);
-    localparam int Y_INDEX   = cosine_index(SIN);
+    localparam int COS     = bfe_pkg::proj_c(EXT_DIRS, k);
+    localparam int SIN     = bfe_pkg::proj_s(EXT_DIRS, k);
+    localparam int OFFSET  = bfe_pkg::proj_off(EXT_DIRS, k);
+    localparam int X_INDEX = cosine_index((COS < 0) ? -COS : COS);
+    localparam int Y_INDEX = cosine_index(SIN);
 
-    logic signed [26:0] start_x;
-    logic signed [26:0] end_x;
+    logic signed [26:0] x_term;
     logic signed [26:0] row_term;
-    logic signed [26:0] start_term;
-    logic signed [26:0] end_term;
+    logic signed [26:0] term;
+    logic [11:0]        projection;
     logic [11:0]        start_projection;
     logic [11:0]        end_projection;
 
     if (X_INDEX >= 0 && COS >= 0) begin : g_x_shared
-      assign start_x = $signed(27'(start_multiple[X_INDEX]));
-      assign end_x   = $signed(27'(end_multiple[X_INDEX]));
+      assign x_term = $signed(27'(x_multiple[X_INDEX]));
     end else if (X_INDEX >= 0) begin : g_x_negated
-      assign start_x = -$signed(27'(start_multiple[X_INDEX]));
-      assign end_x   = -$signed(27'(end_multiple[X_INDEX]));
+      assign x_term = -$signed(27'(x_multiple[X_INDEX]));
     end else begin : g_x_own
-      assign start_x = $signed(27'(head.run_start)) * 27'(COS);
-      assign end_x   = $signed(27'(head.run_end)) * 27'(COS);
+      assign x_term = $signed(27'(project_x)) * 27'(COS);
     end
 
     // The offset goes in above the binary point, so one shift gives
@@ -359,13 +393,27 @@ module moment_gen #(
     if (Y_INDEX >= 0) begin : g_y_shared
       assign row_term = $signed(27'(row_multiple[Y_INDEX])) + 27'(OFFSET * 2048);
     end else begin : g_y_own
-      assign row_term = $signed(27'(head.row)) * 27'(SIN) + 27'(OFFSET * 2048);
+      assign row_term = $signed(27'(row_b)) * 27'(SIN) + 27'(OFFSET * 2048);
     end
 
-    assign start_term       = start_x + row_term;
-    assign end_term         = end_x + row_term;
-    assign start_projection = 12'(start_term >>> 11);
-    assign end_projection   = 12'(end_term >>> 11);
+    assign term       = x_term + row_term;
+    assign projection = 12'(term >>> 11);
+
+    always_ff @(posedge clk) begin
+      if (load_first)
+        start_projection <= projection;
+    end
+
+    // The vertical direction does not depend on x, so one register serves
+    // both ends.
+    if (COS == 0) begin : g_vertical
+      assign end_projection = start_projection;
+    end else begin : g_sloped
+      always_ff @(posedge clk) begin
+        if (load_second)
+          end_projection <= projection;
+      end
+    end
 
     if (COS >= 0) begin : g_rising
       assign ctb_ext[24*k +: 12]      = start_projection;
@@ -380,11 +428,12 @@ module moment_gen #(
   // Checks
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
-      a_run_order   : assert (!accept || ((mg_start <= mg_end) && (mg_end <= 11'd1279)));
-      a_buffer_room : assert (!accept || (buffered != 2'(BUFFER)) || buffer_pop);
-      a_pop_valid   : assert (!ctb_pop || ctb_valid);
+      a_run_order  : assert (!accept || ((mg_start <= mg_end) && (mg_end <= 11'd1279)));
+      a_queue_room : assert (!accept || (queued != 3'(QUEUE)) || queue_pop);
+      a_pop_valid  : assert (!ctb_pop || ctb_valid);
+      a_head_order : assert (!load_second || !head_valid);
     end
   end
 

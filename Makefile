@@ -194,3 +194,11 @@ ci-fault: $(STAGE_DIR)/5_place.odb
 	python3 tests/faults/cell_in_keepout.py $(CI_DIR)/keepout_fault.def
 	! python3 scripts/check_floorplan.py $(CI_DIR)/keepout_fault.def > $(CI_DIR)/keepout_fault.log 2>&1
 	grep -q "lies in it" $(CI_DIR)/keepout_fault.log
+
+# ------------------------------------------------------------------------------
+# Picture for the README (needs ImageMagick's convert)
+# ------------------------------------------------------------------------------
+.PHONY: doc-image
+doc-image: $(BUILD)/place.png
+	@mkdir -p doc/images
+	convert $(BUILD)/place.png -resize 640x640 -colors 64 doc/images/placed.png

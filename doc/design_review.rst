@@ -3,9 +3,9 @@
 .. Faults found in the plan and their fixes
 .. ============================================================================
 
-========================
+=========================
 Design Review of the Plan
-========================
+=========================
 
 1 Scope
 =======

@@ -414,7 +414,7 @@ Operation  Spacing   Read edges     Write edge  Effect
 =========  ========  =============  ==========  ================================================
 NEW        2         none           +4          Record = contribution of the run
 RUN        2         +1             +4          Moments added, extent minima and maxima taken
-MERGE      3         +1 (A), +3 (B) +5          Record A = A combined with B
+MERGE      3         +1 A, +3 B     +5          Record A = A combined with B
 CLOSE      2         +1             none        Record sent to the feature unit in ten beats
 =========  ========  =============  ==========  ================================================
 
@@ -428,12 +428,12 @@ each pair at the least spacing (R read, W write).
 ===============  ===  ===  ===  ===  ===  ===  ===  ===  ===
 Pair             +1   +2   +3   +4   +5   +6   +7   +8   +9
 ===============  ===  ===  ===  ===  ===  ===  ===  ===  ===
-RUN, RUN         R        R    W         W
-RUN, MERGE       R        R    W    R         W
-MERGE, RUN       R        R    R    W         W
-MERGE, MERGE     R        R    R    W    R         W
-NEW, CLOSE                R    W
-CLOSE, RUN       R        R              W
+RUN, RUN         R         R    W         W
+RUN, MERGE       R         R    W    R         W
+MERGE, RUN       R         R    R    W         W
+MERGE, MERGE     R         R    R    W    R         W
+NEW, CLOSE                 R    W
+CLOSE, RUN       R         R              W
 ===============  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
 Every strip captures its read data in a register one edge after the read edge. An

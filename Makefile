@@ -171,11 +171,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-model:
+	python3 tests/cases/make_cases.py
 	python3 model/feature.py
 	python3 -m model.selftest
 
 # The committed vectors must be those that the committed model gives.
 ci-vectors:
+	python3 tests/cases/make_cases.py
+	git diff --exit-code tests/cases
 	python3 tb/gen_vectors.py --out $(CI_DIR)/vectors
 	diff -r tb/vectors $(CI_DIR)/vectors
 

@@ -137,7 +137,8 @@ Bit    Name          Set when
 9      BIST_BUSY     BIST is running (read only)
 =====  ============  ==========================================================
 
-irq is 1 while (STATUS & IRQ_MASK) has a bit set.
+irq is 1 while (STATUS & IRQ_MASK) has a bit set. IRQ_MASK has bits 0 to 6, 8 and
+9, so the live bits can raise irq too.
 
 4 Descriptor Format
 ===================

@@ -127,7 +127,10 @@ PIX_RST=1    As CORE_RST                         pix_if, FIFO and threshold hand
 spi_csn=1    40 ns between transfers             SPI bit counter and shift register.
 ===========  ==================================  ===========================================================
 
-The first SPI transfer may start 200 ns after rst_n rises. After any reset the core
+The first SPI transfer may start 200 ns after rst_n rises, and a frame start is
+taken only if pix_fval rises at least four pix_clk cycles after rst_n rises; an
+earlier frame is dropped whole. FRAME_COUNT, BLOB_COUNT and the other registers
+are reset by rst_n alone. After any reset the core
 drops FIFO words until the next frame-start word, and the pixel side writes nothing
 until it sees pix_fval low and then high. While a domain is in reset its port takes
 no transfer: dsc_valid is 0 during a core reset, pixels are ignored during a pixel
@@ -179,7 +182,9 @@ writes at least one word, the last with eol set.
 The threshold register is in the core domain. Each write to THRESH toggles a
 request that is synchronized into the pixel domain, where the held value is
 captured. The captured value takes effect at the next rising edge of pix_fval, so
-that a frame is always compared against one threshold.
+that a frame is always compared against one threshold. After a reset of the
+hand-over the core side sends THRESH again, and the pixel side uses that first
+value at once, so a frame never starts on a stale threshold.
 
 3.3 Pixel FIFO
 --------------
@@ -285,6 +290,11 @@ keeps its parent entry until the end of row y+1. Because a survivor inherits
 carried, every label on a chain from a label in the row buffer stays allocated
 while that buffer is read.
 
+Closes are sent after every bank operation of the row has issued, and no token
+of the next row is taken until the row end is complete. line_cycles counts from
+the row's first token to the swap, leaving out cycles in which no token is
+offered and the labeler's pipeline is empty.
+
 At FRAME_END, after the last ROW_END, every label with seen_prev that is not linked
 is closed with the frame-end flag set, every linked label is freed, and keep,
 seen_prev and both row buffers are cleared. A closed label is freed when the bank
@@ -330,7 +340,8 @@ m12   y^2 S1     49     m03   y^3 S0     49
 ====  =========  =====  ====  =========  =====
 
 The widths hold a blob that covers the whole 1280 x 1024 frame, and all record
-arithmetic is exact.
+arithmetic is exact. moment_gen takes one run every second cycle, the bank's
+fastest rate, so each of its multipliers serves two products of a run.
 
 6.2 Projections
 ---------------
@@ -443,8 +454,12 @@ stale SRAM word. The label compares for forwarding are made at issue and carried
 registered selects, so that the capture register, the forwarding select and the
 54-bit add sit in one cycle.
 
-CLOSE sends the record over a 64-bit bus, strip 0 first, one strip per cycle.
-After the last beat the label is returned to the labeler and freed. Unused strips
+CLOSE sends the record over a 64-bit bus, strip 0 first, one strip per cycle,
+beat k leaving 4 + k cycles after the issue edge. Two CLOSEs issue at least
+NUM_STRIPS cycles apart, so that their beats do not meet. In the cycle after the
+last beat the label is returned to the labeler and freed. DROP uses no port and
+the next operation may follow it in the next cycle. When the labeler and the
+feature unit both have an operation ready, the two take turns. Unused strips
 (strip 9 for EXT_DIRS = 8) send their word all the same.
 
 8 Feature Unit
@@ -580,6 +595,8 @@ BIST_REFUSED   BIST start while not in software reset  BIST does not start
 =============  ======================================  ===============================================
 
 A dropped run is not written into the row buffer and gives no bank operation.
+ROW_OVF is raised once for a row, LABEL_OVF once for each dropped run and
+DSC_STALL once for each wait.
 
 11 Memory BIST
 ==============
@@ -593,7 +610,9 @@ compares its own read data locally and returns one fail flag. When the test ends
 BIST_DONE is set, the fail flags are in BIST_FAIL, and irq is raised if enabled. The
 test takes 10 x 512 accesses plus a few cycles, about 45 us. BIST_INJECT inverts the
 expected data of the macro that BIST_SEL names, so that the fail path can be tested
-from the pins. A core reset must follow the test before functional use.
+from the pins. While BIST runs, the pipeline's reset is released so that the bank and labeler
+wrappers pass the BIST bus, and PIX_RST keeps the FIFO empty, so the pipeline sees
+no input. A core reset must follow the test before functional use.
 
 12 Throughput
 =============
@@ -706,7 +725,7 @@ in reset. It clears the word in progress and drops words until the next sof.
 Signal      Width  Meaning
 ==========  =====  ==============================================================
 mg_valid    1      A run whose contribution the bank will need
-mg_ready    1      moment_gen has room (its output queue of 8 is not committed)
+mg_ready    1      Fewer than 8 runs are accepted and not yet popped
 mg_start    11     Run start x
 mg_end      11     Run end x
 mg_row      10     Row y

@@ -31,18 +31,3 @@ set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 # synchronized into the SPI domain.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
-
-# ------------------------------------------------------------------------------
-# Scan chain junctions
-# ------------------------------------------------------------------------------
-# The chains pass between clock trees through lockup latches. These paths
-# carry scan data alone, which moves on scan_clk in the scan mode, so here
-# they are bounded like the crossings.
-
-# Descriptor tree into the pixel tree, through its lockup latch.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks dsc_clk_div] -to [get_clocks pix_clk]
-set_false_path -hold -from [get_clocks dsc_clk_div] -to [get_clocks pix_clk]
-
-# Pixel tree into the SPI tree, through its lockup latch.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks spi_sclk]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks spi_sclk]

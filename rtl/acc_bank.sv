@@ -248,12 +248,17 @@ module acc_bank #(
 
   logic [395:0]           dist_mom;
   logic [24*EXT_DIRS-1:0] dist_ext;
+  logic                   dist_clock;
 
-  always_ff @(posedge clk) begin
-    if (op_fire & (op_new | op_run)) begin
-      dist_mom <= ctb_mom;
-      dist_ext <= ctb_ext;
-    end
+  clock_gate u_gate_dist (
+    .clk    (clk),
+    .enable (op_fire & (op_new | op_run)),
+    .gclk   (dist_clock)
+  );
+
+  always_ff @(posedge dist_clock) begin
+    dist_mom <= ctb_mom;
+    dist_ext <= ctb_ext;
   end
 
   // Width of the fields in a strip word, moment first and extents above it
@@ -351,20 +356,45 @@ module acc_bank #(
       rec_valid   <= 1'b0;
       rec_beat    <= '0;
       rec_data    <= '0;
-      close_label <= '0;
       free_valid  <= 1'b0;
-      free_label  <= '0;
     end else begin
       beat_select <= {beat_select[NUM_STRIPS-2:0], close_2};
       rec_valid   <= |beat_select;
       rec_beat    <= beat_number;
       rec_data    <= beat_any;
-      if (close_fire)
-        close_label <= cls_label;
-      if (beat_select[1])
-        free_label <= close_label;
       free_valid  <= rec_valid & (rec_beat == 4'(NUM_STRIPS - 1));
     end
+  end
+
+  logic close_label_clock;
+  logic free_label_clock;
+
+  // The gates also open during reset, so that a reset that is already low
+  // at start-up is taken at a clock edge
+  clock_gate u_gate_close_label (
+    .clk    (clk),
+    .enable (!rst_n || close_fire),
+    .gclk   (close_label_clock)
+  );
+
+  clock_gate u_gate_free_label (
+    .clk    (clk),
+    .enable (!rst_n || beat_select[1]),
+    .gclk   (free_label_clock)
+  );
+
+  always_ff @(posedge close_label_clock or negedge rst_n) begin
+    if (!rst_n)
+      close_label <= '0;
+    else
+      close_label <= cls_label;
+  end
+
+  always_ff @(posedge free_label_clock or negedge rst_n) begin
+    if (!rst_n)
+      free_label <= '0;
+    else
+      free_label <= close_label;
   end
 
   // ==========================================================================

@@ -158,7 +158,16 @@ module acc_strip #(
 
   // The distribution register changes at the next NEW or RUN issue, which
   // can come before this one has used it, so the strip keeps its own copy.
-  always_ff @(posedge clk) begin
+  // The copy is taken in the issue cycle, when the register has just loaded.
+  logic copy_clock;
+
+  clock_gate u_gate_copy (
+    .clk    (clk),
+    .enable (issue_new | issue_run),
+    .gclk   (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
     increment <= contribution[WIDTH-1:0];
   end
 
@@ -199,18 +208,32 @@ module acc_strip #(
   end
 
   // Write register and close word
-  always_ff @(posedge clk) begin
+  logic write_clock;
+  logic hold_clock;
+
+  clock_gate u_gate_write (
+    .clk    (clk),
+    .enable (new_2 | run_2 | merge_4 | merge_2),
+    .gclk   (write_clock)
+  );
+
+  clock_gate u_gate_hold (
+    .clk    (clk),
+    .enable (close_2),
+    .gclk   (hold_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     if (new_2)
       write_word <= increment;
     else if (run_2 | merge_4)
       write_word <= combined;
-    else if (merge_2)
+    else
       write_word <= left;
   end
 
-  always_ff @(posedge clk) begin
-    if (close_2)
-      held_word <= left;
+  always_ff @(posedge hold_clock) begin
+    held_word <= left;
   end
 
   assign beat_word = beat_select ? 64'(held_word) : 64'd0;

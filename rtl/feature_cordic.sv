@@ -85,19 +85,33 @@ module feature_cordic #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture == 2'd1) begin
-      x_input <= own_scaled;
-      x_shift  <= own_shift;
-      x_length <= bitlen_zero ? 7'd0 : 7'(bitlen);
-      x_zero   <= bitlen_zero;
-    end
-    if (capture == 2'd2) begin
-      y_input <= own_scaled;
-      y_shift  <= own_shift;
-      y_length <= bitlen_zero ? 7'd0 : 7'(bitlen);
-      y_zero   <= bitlen_zero;
-    end
+  logic x_clock;
+  logic y_clock;
+
+  clock_gate u_gate_x (
+    .clk    (clk),
+    .enable (capture == 2'd1),
+    .gclk   (x_clock)
+  );
+
+  clock_gate u_gate_y (
+    .clk    (clk),
+    .enable (capture == 2'd2),
+    .gclk   (y_clock)
+  );
+
+  always_ff @(posedge x_clock) begin
+    x_input  <= own_scaled;
+    x_shift  <= own_shift;
+    x_length <= bitlen_zero ? 7'd0 : 7'(bitlen);
+    x_zero   <= bitlen_zero;
+  end
+
+  always_ff @(posedge y_clock) begin
+    y_input  <= own_scaled;
+    y_shift  <= own_shift;
+    y_length <= bitlen_zero ? 7'd0 : 7'(bitlen);
+    y_zero   <= bitlen_zero;
   end
 
   // --------------------------------------------------------------------------
@@ -168,53 +182,69 @@ module feature_cordic #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    case (state)
-      C_START: begin
-        if (x_zero && y_zero) begin
-          x <= 24'sd0;
-          y <= 24'sd0;
-          z <= 18'sd0;
-        end else if (x_start < 0 && y_start >= 0) begin
-          x <= y_start;
-          y <= -x_start;
-          z <= HALF_PI;
-        end else if (x_start < 0) begin
-          x <= -y_start;
-          y <= x_start;
-          z <= -HALF_PI;
-        end else begin
-          x <= x_start;
-          y <= y_start;
-          z <= 18'sd0;
-        end
+  // Vector and angle, then the sector division
+  logic rotating;
+  logic dividing;
+  logic vector_clock;
+  logic sector_clock;
+
+  assign rotating = (state == C_START) || (state == C_ROTATE);
+  assign dividing = (state == C_THETA)
+                    || ((state == C_DIVIDE) && (rest < 21'sd0 || rest >= PI));
+
+  clock_gate u_gate_vector (
+    .clk    (clk),
+    .enable (rotating),
+    .gclk   (vector_clock)
+  );
+
+  clock_gate u_gate_sector (
+    .clk    (clk),
+    .enable (dividing),
+    .gclk   (sector_clock)
+  );
+
+  always_ff @(posedge vector_clock) begin
+    if (state == C_ROTATE) begin
+      if (y >= 0) begin
+        x <= x + y_step;
+        y <= y - x_step;
+        z <= z + angle(step);
+      end else begin
+        x <= x - y_step;
+        y <= y + x_step;
+        z <= z - angle(step);
       end
-      C_ROTATE: begin
-        if (y >= 0) begin
-          x <= x + y_step;
-          y <= y - x_step;
-          z <= z + angle(step);
-        end else begin
-          x <= x - y_step;
-          y <= y + x_step;
-          z <= z - angle(step);
-        end
-      end
-      C_THETA: begin
-        rest   <= numerator;
-        sector <= 5'sd0;
-      end
-      C_DIVIDE: begin
-        if (rest < 21'sd0) begin
-          rest   <= rest + PI;
-          sector <= sector - 5'sd1;
-        end else if (rest >= PI) begin
-          rest   <= rest - PI;
-          sector <= sector + 5'sd1;
-        end
-      end
-      default: ;
-    endcase
+    end else if (x_zero && y_zero) begin
+      x <= 24'sd0;
+      y <= 24'sd0;
+      z <= 18'sd0;
+    end else if (x_start < 0 && y_start >= 0) begin
+      x <= y_start;
+      y <= -x_start;
+      z <= HALF_PI;
+    end else if (x_start < 0) begin
+      x <= -y_start;
+      y <= x_start;
+      z <= -HALF_PI;
+    end else begin
+      x <= x_start;
+      y <= y_start;
+      z <= 18'sd0;
+    end
+  end
+
+  always_ff @(posedge sector_clock) begin
+    if (state == C_THETA) begin
+      rest   <= numerator;
+      sector <= 5'sd0;
+    end else if (rest < 21'sd0) begin
+      rest   <= rest + PI;
+      sector <= sector - 5'sd1;
+    end else begin
+      rest   <= rest - PI;
+      sector <= sector + 5'sd1;
+    end
   end
 
   assign theta   = theta_value;

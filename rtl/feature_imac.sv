@@ -195,9 +195,16 @@ module feature_imac (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (kind_pipe[3] != IK_NONE)
-      acc <= acc_base + term_first + term_second;
+  logic acc_clock;
+
+  clock_gate u_gate_acc (
+    .clk    (clk),
+    .enable (kind_pipe[3] != IK_NONE),
+    .gclk   (acc_clock)
+  );
+
+  always_ff @(posedge acc_clock) begin
+    acc <= acc_base + term_first + term_second;
   end
 
   // --------------------------------------------------------------------------

@@ -39,18 +39,32 @@ module feature_recip (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
+  logic remainder_clock;
+  logic quotient_clock;
+
+  clock_gate u_gate_remainder (
+    .clk    (clk),
+    .enable (start | busy),
+    .gclk   (remainder_clock)
+  );
+
+  clock_gate u_gate_quotient (
+    .clk    (clk),
+    .enable (~start & busy),
+    .gclk   (quotient_clock)
+  );
+
+  always_ff @(posedge remainder_clock) begin
+    if (start)
       remainder <= 22'd0;
-    end else if (busy) begin
-      if (difference[22]) begin
-        remainder <= shifted;
-        quotient  <= {quotient[46:0], 1'b0};
-      end else begin
-        remainder <= difference[21:0];
-        quotient  <= {quotient[46:0], 1'b1};
-      end
-    end
+    else if (difference[22])
+      remainder <= shifted;
+    else
+      remainder <= difference[21:0];
+  end
+
+  always_ff @(posedge quotient_clock) begin
+    quotient <= {quotient[46:0], ~difference[22]};
   end
 
   assign sticky = (remainder != 22'd0);

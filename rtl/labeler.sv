@@ -600,23 +600,15 @@ module labeler (
       row_end_active <= 1'b0;
       frame_mode     <= 1'b0;
       cur_sel        <= 1'b0;
-      prev_count     <= '0;
-      cur_count      <= '0;
       intake_hold    <= 1'b0;
-      row_runs       <= '0;
       ev_row_ovf     <= 1'b0;
       row_open       <= 1'b0;
       frame_pending  <= 1'b0;
-      pending_row    <= '0;
-      pending_frame  <= '0;
     end else begin
-      if (split_end) begin
+      if (split_end)
         frame_pending <= 1'b1;
-        pending_row   <= tok_row;
-        pending_frame <= tok_frame;
-      end else if (late_frame_end) begin
+      else if (late_frame_end)
         frame_pending <= 1'b0;
-      end
 
       if (swap)
         row_open <= 1'b0;
@@ -634,19 +626,81 @@ module labeler (
 
       if (swap) begin
         cur_sel     <= !cur_sel;
-        prev_count  <= frame_mode ? 10'd0 : cur_count;
-        cur_count   <= '0;
         intake_hold <= frame_pending;
-        row_runs    <= '0;
-      end else begin
-        if (row_write)
-          cur_count <= cur_count + 10'd1;
-        if (accept && is_marker)
-          intake_hold <= 1'b1;
-        if (accept && is_run && row_runs <= 10'(ROW_LIMIT))
-          row_runs <= row_runs + 10'd1;
+      end else if (accept && is_marker) begin
+        intake_hold <= 1'b1;
       end
     end
+  end
+
+  // Row counters and the held frame end
+  logic run_counted;
+  logic pending_clock;
+  logic prev_count_clock;
+  logic cur_count_clock;
+  logic row_runs_clock;
+
+  assign run_counted = accept && is_run && (row_runs <= 10'(ROW_LIMIT));
+
+  // The gates also open during reset, so that a reset that is already low
+  // at start-up is taken at a clock edge
+  clock_gate u_gate_pending (
+    .clk    (clk),
+    .enable (!rst_n || split_end),
+    .gclk   (pending_clock)
+  );
+
+  clock_gate u_gate_prev_count (
+    .clk    (clk),
+    .enable (!rst_n || swap),
+    .gclk   (prev_count_clock)
+  );
+
+  clock_gate u_gate_cur_count (
+    .clk    (clk),
+    .enable (!rst_n || swap || row_write),
+    .gclk   (cur_count_clock)
+  );
+
+  clock_gate u_gate_row_runs (
+    .clk    (clk),
+    .enable (!rst_n || swap || run_counted),
+    .gclk   (row_runs_clock)
+  );
+
+  always_ff @(posedge pending_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_row   <= '0;
+      pending_frame <= '0;
+    end else begin
+      pending_row   <= tok_row;
+      pending_frame <= tok_frame;
+    end
+  end
+
+  always_ff @(posedge prev_count_clock or negedge rst_n) begin
+    if (!rst_n)
+      prev_count <= '0;
+    else
+      prev_count <= frame_mode ? 10'd0 : cur_count;
+  end
+
+  always_ff @(posedge cur_count_clock or negedge rst_n) begin
+    if (!rst_n)
+      cur_count <= '0;
+    else if (swap)
+      cur_count <= '0;
+    else
+      cur_count <= cur_count + 10'd1;
+  end
+
+  always_ff @(posedge row_runs_clock or negedge rst_n) begin
+    if (!rst_n)
+      row_runs <= '0;
+    else if (swap)
+      row_runs <= '0;
+    else
+      row_runs <= row_runs + 10'd1;
   end
 
   // ==========================================================================
@@ -664,33 +718,60 @@ module labeler (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_active  <= 1'b0;
-      cycle_count <= '0;
-      line_done   <= 1'b0;
-      line_cycles <= '0;
-      frame_done  <= 1'b0;
-      frame_busy  <= 1'b0;
+      row_active <= 1'b0;
+      line_done  <= 1'b0;
+      frame_done <= 1'b0;
+      frame_busy <= 1'b0;
     end else begin
       line_done  <= swap && !frame_mode;
       frame_done <= swap && frame_mode;
 
-      if (swap) begin
-        row_active  <= 1'b0;
-        cycle_count <= '0;
-        if (!frame_mode)
-          line_cycles <= (cycle_count == 16'hffff) ? cycle_count : cycle_count + 16'd1;
-      end else if (row_start) begin
-        row_active  <= 1'b1;
-        cycle_count <= 16'd1;
-      end else if (row_active && (pipe_busy || tok_valid) && cycle_count != 16'hffff) begin
-        cycle_count <= cycle_count + 16'd1;
-      end
+      if (swap)
+        row_active <= 1'b0;
+      else if (row_start)
+        row_active <= 1'b1;
 
       if (swap && frame_mode)
         frame_busy <= 1'b0;
       else if (accept)
         frame_busy <= 1'b1;
     end
+  end
+
+  logic cycle_step;
+  logic cycle_clock;
+  logic line_cycles_clock;
+
+  assign cycle_step = row_active && (pipe_busy || tok_valid) && (cycle_count != 16'hffff);
+
+  clock_gate u_gate_cycles (
+    .clk    (clk),
+    .enable (!rst_n || swap || row_start || cycle_step),
+    .gclk   (cycle_clock)
+  );
+
+  clock_gate u_gate_line_cycles (
+    .clk    (clk),
+    .enable (!rst_n || (swap && !frame_mode)),
+    .gclk   (line_cycles_clock)
+  );
+
+  always_ff @(posedge cycle_clock or negedge rst_n) begin
+    if (!rst_n)
+      cycle_count <= '0;
+    else if (swap)
+      cycle_count <= '0;
+    else if (row_start)
+      cycle_count <= 16'd1;
+    else
+      cycle_count <= cycle_count + 16'd1;
+  end
+
+  always_ff @(posedge line_cycles_clock or negedge rst_n) begin
+    if (!rst_n)
+      line_cycles <= '0;
+    else
+      line_cycles <= (cycle_count == 16'hffff) ? cycle_count : cycle_count + 16'd1;
   end
 
   // Invariants

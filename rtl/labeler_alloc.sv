@@ -59,11 +59,9 @@ module labeler_alloc (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ALLOC_SETTLE;
-      word  <= '0;
       group <= '0;
     end else if (refresh) begin
       state <= ALLOC_SETTLE;
-      word  <= '0;
     end else begin
       case (state)
         ALLOC_SETTLE: begin
@@ -71,14 +69,11 @@ module labeler_alloc (
         end
         ALLOC_LOAD: begin
           if (group_found) begin
-            word  <= free_word;
             group <= group_index;
             state <= ALLOC_READY;
           end
         end
         default: begin
-          if (take)
-            word <= word & ~bit_onehot;
           if (!bit_found)
             state <= ALLOC_LOAD;
           else if (take && (word & ~bit_onehot) == '0)
@@ -86,6 +81,33 @@ module labeler_alloc (
         end
       endcase
     end
+  end
+
+  // Word snapshot
+  logic word_load;
+  logic word_clock;
+
+  assign word_load = refresh
+                     || ((state == ALLOC_LOAD) && group_found)
+                     || ((state == ALLOC_READY) && take);
+
+  // The gate also opens during reset, so that a reset that is already low
+  // at start-up is taken at a clock edge
+  clock_gate u_gate_word (
+    .clk    (clk),
+    .enable (!rst_n || word_load),
+    .gclk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n)
+      word <= '0;
+    else if (refresh)
+      word <= '0;
+    else if (state == ALLOC_LOAD)
+      word <= free_word;
+    else
+      word <= word & ~bit_onehot;
   end
 
   always @(posedge clk) begin

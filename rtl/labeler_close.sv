@@ -81,40 +81,26 @@ module labeler_close (
     if (!rst_n) begin
       state      <= CLOSE_IDLE;
       pointer    <= '0;
-      word       <= '0;
       word_group <= '0;
       cq_valid   <= 1'b0;
-      cq_label   <= '0;
-      cq_row     <= '0;
-      cq_frame   <= '0;
-      cq_last    <= 1'b0;
     end else begin
-      if (emit) begin
+      if (emit)
         cq_valid <= 1'b1;
-        cq_label <= {word_group, bit_index};
-        word     <= word & ~bit_onehot;
-      end else if (cq_ready) begin
+      else if (cq_ready)
         cq_valid <= 1'b0;
-      end
 
       case (state)
         CLOSE_IDLE: begin
-          if (start) begin
-            state    <= CLOSE_WAIT;
-            cq_row   <= row;
-            cq_frame <= frame;
-            cq_last  <= frame_end;
-          end
+          if (start)
+            state <= CLOSE_WAIT;
         end
         CLOSE_WAIT: begin
           state   <= CLOSE_SCAN;
           pointer <= '0;
-          word    <= '0;
         end
         default: begin
           if (!bit_found) begin
             if (group_found) begin
-              word       <= close_word;
               word_group <= group_index;
               pointer    <= {1'b0, group_index} + 5'd1;
             end else if (!cq_valid) begin
@@ -123,6 +109,68 @@ module labeler_close (
           end
         end
       endcase
+    end
+  end
+
+  // Candidate word, queue label and the row end being scanned
+  logic reload;
+  logic word_load;
+  logic row_load;
+  logic word_clock;
+  logic label_clock;
+  logic row_clock;
+
+  assign reload    = (state == CLOSE_SCAN) && !bit_found && group_found;
+  assign word_load = emit || (state == CLOSE_WAIT) || reload;
+  assign row_load  = (state == CLOSE_IDLE) && start;
+
+  // The gates also open during reset, so that a reset that is already low
+  // at start-up is taken at a clock edge
+  clock_gate u_gate_word (
+    .clk    (clk),
+    .enable (!rst_n || word_load),
+    .gclk   (word_clock)
+  );
+
+  clock_gate u_gate_label (
+    .clk    (clk),
+    .enable (!rst_n || emit),
+    .gclk   (label_clock)
+  );
+
+  clock_gate u_gate_row (
+    .clk    (clk),
+    .enable (!rst_n || row_load),
+    .gclk   (row_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n)
+      word <= '0;
+    else if (state == CLOSE_WAIT)
+      word <= '0;
+    else if (emit)
+      word <= word & ~bit_onehot;
+    else
+      word <= close_word;
+  end
+
+  always_ff @(posedge label_clock or negedge rst_n) begin
+    if (!rst_n)
+      cq_label <= '0;
+    else
+      cq_label <= {word_group, bit_index};
+  end
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cq_row   <= '0;
+      cq_frame <= '0;
+      cq_last  <= 1'b0;
+    end else begin
+      cq_row   <= row;
+      cq_frame <= frame;
+      cq_last  <= frame_end;
     end
   end
 

@@ -24,19 +24,46 @@ module labeler_fifo #(
   assign kept = count - COUNT_W'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       count <= '0;
-      for (int i = 0; i < DEPTH; i++)
-        entry[i] <= '0;
-    end else begin
+    else
       count <= kept + COUNT_W'(push);
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push && COUNT_W'(i) == kept)
-          entry[i] <= push_data;
-        else if (pop)
-          entry[i] <= (i + 1 < DEPTH) ? entry[(i + 1) % DEPTH] : '0;
-      end
+  end
+
+  // One gated register per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             fill;
+    logic             entry_clock;
+    logic [WIDTH-1:0] value;
+    logic [WIDTH-1:0] shifted;
+
+    // Same as kept == i, written so that the late pop enters last
+    assign fill = push && ((count - COUNT_W'(i)) == COUNT_W'(pop));
+
+    if (i + 1 < DEPTH) begin : g_inner
+      assign shifted = entry[i + 1];
+    end else begin : g_last
+      assign shifted = '0;
     end
+
+    // The gate also opens during reset, so that a reset that is already low
+    // at start-up is taken at a clock edge
+    clock_gate u_gate (
+      .clk    (clk),
+      .enable (!rst_n || fill || pop),
+      .gclk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n)
+        value <= '0;
+      else if (fill)
+        value <= push_data;
+      else
+        value <= shifted;
+    end
+
+    assign entry[i] = value;
   end
 
   // Checks

@@ -71,59 +71,109 @@ module labeler_match (
   assign prev_addr  = fetch_pointer[8:0];
   assign kept       = prev_held - {1'b0, pops};
 
-  // Queue shift by the scan's pops, fetched entry behind the kept ones
-  logic [10:0] next_start    [DEPTH];
-  logic [11:0] next_end_plus [DEPTH];
-  logic [8:0]  next_label    [DEPTH];
+  // Fetched entry, written behind the kept ones
+  logic [10:0] fetch_start;
+  logic [11:0] fetch_end_plus;
+  logic [8:0]  fetch_label;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      next_start[i]    = prev_start[i];
-      next_end_plus[i] = prev_end_plus[i];
-      next_label[i]    = prev_label[i];
-      for (int j = 1; j < 3; j++) begin
-        if (int'(pops) == j && i + j < DEPTH) begin
-          next_start[i]    = prev_start[(i + j) % DEPTH];
-          next_end_plus[i] = prev_end_plus[(i + j) % DEPTH];
-          next_label[i]    = prev_label[(i + j) % DEPTH];
-        end
-      end
-      if (fetch_stage2 && 3'(i) == kept) begin
-        next_start[i]    = prev_data[19:9];
-        next_end_plus[i] = {1'b0, prev_data[30:20]} + 12'd1;
-        next_label[i]    = prev_data[8:0];
-      end
-    end
-  end
+  assign fetch_start    = prev_data[19:9];
+  assign fetch_end_plus = {1'b0, prev_data[30:20]} + 12'd1;
+  assign fetch_label    = prev_data[8:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_pointer <= '0;
-      fetch_stage1  <= 1'b0;
-      fetch_stage2  <= 1'b0;
-      prev_held     <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        prev_start[i]    <= '0;
-        prev_end_plus[i] <= '0;
-        prev_label[i]    <= '0;
-      end
+      fetch_stage1 <= 1'b0;
+      fetch_stage2 <= 1'b0;
+      prev_held    <= '0;
     end else if (restart) begin
-      fetch_pointer <= '0;
-      fetch_stage1  <= 1'b0;
-      fetch_stage2  <= 1'b0;
-      prev_held     <= '0;
+      fetch_stage1 <= 1'b0;
+      fetch_stage2 <= 1'b0;
+      prev_held    <= '0;
     end else begin
       fetch_stage1 <= prev_read;
       fetch_stage2 <= fetch_stage1;
-      if (prev_read)
-        fetch_pointer <= fetch_pointer + 10'd1;
-      prev_held <= kept + {2'b00, fetch_stage2};
-      for (int i = 0; i < DEPTH; i++) begin
-        prev_start[i]    <= next_start[i];
-        prev_end_plus[i] <= next_end_plus[i];
-        prev_label[i]    <= next_label[i];
+      prev_held    <= kept + {2'b00, fetch_stage2};
+    end
+  end
+
+  logic fetch_clock;
+
+  // The gates also open during reset, so that a reset that is already low
+  // at start-up is taken at a clock edge
+  clock_gate u_gate_fetch (
+    .clk    (clk),
+    .enable (!rst_n || restart || prev_read),
+    .gclk   (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock or negedge rst_n) begin
+    if (!rst_n)
+      fetch_pointer <= '0;
+    else if (restart)
+      fetch_pointer <= '0;
+    else
+      fetch_pointer <= fetch_pointer + 10'd1;
+  end
+
+  // An entry is clocked when the queue shifts into it by the scan's pops or
+  // the fetch fills it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_prev
+    logic        shift_in;
+    logic        fetch_fill;
+    logic        entry_clock;
+    logic [10:0] shift_start;
+    logic [11:0] shift_end_plus;
+    logic [8:0]  shift_label;
+    logic [10:0] start_value;
+    logic [11:0] end_plus_value;
+    logic [8:0]  label_value;
+
+    if (i + 2 < DEPTH) begin : g_shift
+      assign shift_in       = (pops == 2'd1) || (pops == 2'd2);
+      assign shift_start    = (pops == 2'd1) ? prev_start[i + 1] : prev_start[i + 2];
+      assign shift_end_plus = (pops == 2'd1) ? prev_end_plus[i + 1] : prev_end_plus[i + 2];
+      assign shift_label    = (pops == 2'd1) ? prev_label[i + 1] : prev_label[i + 2];
+    end else if (i + 1 < DEPTH) begin : g_shift_one
+      assign shift_in       = (pops == 2'd1);
+      assign shift_start    = prev_start[i + 1];
+      assign shift_end_plus = prev_end_plus[i + 1];
+      assign shift_label    = prev_label[i + 1];
+    end else begin : g_tail
+      assign shift_in       = 1'b0;
+      assign shift_start    = fetch_start;
+      assign shift_end_plus = fetch_end_plus;
+      assign shift_label    = fetch_label;
+    end
+
+    // The fetch fills the entry at kept, compared as prev_held - i == pops so
+    // that the late pops come last
+    assign fetch_fill = fetch_stage2 && ((prev_held - 3'(i)) == {1'b0, pops});
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .enable (!rst_n || (!restart && (shift_in || fetch_fill))),
+      .gclk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        start_value    <= '0;
+        end_plus_value <= '0;
+        label_value    <= '0;
+      end else if (fetch_fill) begin
+        start_value    <= fetch_start;
+        end_plus_value <= fetch_end_plus;
+        label_value    <= fetch_label;
+      end else begin
+        start_value    <= shift_start;
+        end_plus_value <= shift_end_plus;
+        label_value    <= shift_label;
       end
     end
+
+    assign prev_start[i]    = start_value;
+    assign prev_end_plus[i] = end_plus_value;
+    assign prev_label[i]    = label_value;
   end
 
   // --------------------------------------------------------------------------
@@ -222,21 +272,20 @@ module labeler_match (
     end
   end
 
+  logic run_load;
+  logic run_clock;
+
+  assign run_load = run_pop && (run_kind == TOK_RUN);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_held     <= 1'b0;
-      cur_start    <= '0;
-      cur_end      <= '0;
-      cur_end_plus <= '0;
-      cur_overlap  <= 1'b0;
-      blocked      <= 1'b0;
+      run_held    <= 1'b0;
+      cur_overlap <= 1'b0;
+      blocked     <= 1'b0;
     end else begin
-      if (run_pop && run_kind == TOK_RUN) begin
-        run_held     <= 1'b1;
-        cur_start    <= run_start;
-        cur_end      <= run_end;
-        cur_end_plus <= {1'b0, run_end} + 12'd1;
-        cur_overlap  <= 1'b0;
+      if (run_load) begin
+        run_held    <= 1'b1;
+        cur_overlap <= 1'b0;
       end else if (consume) begin
         run_held    <= 1'b0;
         cur_overlap <= 1'b0;
@@ -248,6 +297,24 @@ module labeler_match (
         blocked <= 1'b0;
       else if (run_pop && run_kind != TOK_RUN)
         blocked <= 1'b1;
+    end
+  end
+
+  clock_gate u_gate_run (
+    .clk    (clk),
+    .enable (!rst_n || run_load),
+    .gclk   (run_clock)
+  );
+
+  always_ff @(posedge run_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_start    <= '0;
+      cur_end      <= '0;
+      cur_end_plus <= '0;
+    end else begin
+      cur_start    <= run_start;
+      cur_end      <= run_end;
+      cur_end_plus <= {1'b0, run_end} + 12'd1;
     end
   end
 

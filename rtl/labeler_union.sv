@@ -102,20 +102,18 @@ module labeler_union (
   logic        s_dirty;
   logic [10:0] run_start;
   logic [10:0] run_end;
-  logic [8:0]  s_label_next;
-  logic [3:0]  s_rank_next;
   logic        s_rank_ok_next;
   logic        s_dirty_next;
-  logic [10:0] run_start_next;
-  logic [10:0] run_end_next;
+  logic        label_load;
+  logic        run_load;
 
   // Find beyond the prefetched entries
   logic [8:0]  find_cur;
   logic [8:0]  find_root;
   logic [3:0]  find_own_rank;
   logic        find_need_rank;
-  logic [8:0]  find_cur_next;
-  logic [8:0]  find_root_next;
+  logic        find_load;
+  logic        root_load;
   logic [3:0]  find_own_rank_next;
   logic        find_need_rank_next;
 
@@ -175,14 +173,12 @@ module labeler_union (
 
   always_comb begin
     state_next          = state;
-    s_label_next        = s_label;
-    s_rank_next         = s_rank;
     s_rank_ok_next      = s_rank_ok;
     s_dirty_next        = s_dirty;
-    run_start_next      = run_start;
-    run_end_next        = run_end;
-    find_cur_next       = find_cur;
-    find_root_next      = find_root;
+    label_load          = 1'b0;
+    run_load            = 1'b0;
+    find_load           = 1'b0;
+    root_load           = 1'b0;
     find_own_rank_next  = find_own_rank;
     find_need_rank_next = find_need_rank;
 
@@ -223,19 +219,17 @@ module labeler_union (
               if (need_parent) begin
                 // wait for the prefetched entry
               end else if (deep) begin
-                find_cur_next       = head_parent;
+                find_load           = 1'b1;
                 find_own_rank_next  = head_rank;
                 find_need_rank_next = !both_ends;
                 state_next          = UNION_HOP_ISSUE;
               end else if (head_first) begin
                 if ((head_last || root_rank_ok) && (!head_last || op_space)) begin
                   pop            = 1'b1;
-                  s_label_next   = root;
-                  s_rank_next    = root_rank;
+                  label_load     = 1'b1;
+                  run_load       = 1'b1;
                   s_rank_ok_next = root_rank_ok;
                   s_dirty_next   = 1'b0;
-                  run_start_next = head_start;
-                  run_end_next   = head_end;
                   if (head_last) begin
                     op_push_d     = 1'b1;
                     op_label_a_d  = root;
@@ -272,8 +266,7 @@ module labeler_union (
                 carry_label_d     = survivor;
                 carry_source_d    = loser;
                 carry_force_d     = 1'b0;
-                s_label_next      = survivor;
-                s_rank_next       = merged_rank;
+                label_load        = 1'b1;
                 s_dirty_next      = root_wins ? 1'b0 : (s_dirty | rank_tie);
                 if (head_last)
                   state_next = UNION_FINISH;
@@ -342,11 +335,11 @@ module labeler_union (
         if (find_return) begin
           find_request  = 1'b1;
           find_label    = return_parent;
-          find_cur_next = return_parent;
+          find_load     = 1'b1;
           if (return_parent_linked) begin
             state_next = find_grant ? UNION_HOP_WAIT : UNION_HOP_ISSUE;
           end else if (find_need_rank) begin
-            find_root_next = return_parent;
+            root_load      = 1'b1;
             state_next     = find_grant ? UNION_ROOT_WAIT : UNION_ROOT_ISSUE;
           end else begin
             // Path compression, which also resolves the head item
@@ -396,14 +389,8 @@ module labeler_union (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state              <= UNION_RUN;
-      s_label            <= '0;
-      s_rank             <= '0;
       s_rank_ok          <= 1'b0;
       s_dirty            <= 1'b0;
-      run_start          <= '0;
-      run_end            <= '0;
-      find_cur           <= '0;
-      find_root          <= '0;
       find_own_rank      <= '0;
       find_need_rank     <= 1'b0;
       write_valid        <= 1'b0;
@@ -427,14 +414,8 @@ module labeler_union (
       label_overflow     <= 1'b0;
     end else begin
       state              <= state_next;
-      s_label            <= s_label_next;
-      s_rank             <= s_rank_next;
       s_rank_ok          <= s_rank_ok_next;
       s_dirty            <= s_dirty_next;
-      run_start          <= run_start_next;
-      run_end            <= run_end_next;
-      find_cur           <= find_cur_next;
-      find_root          <= find_root_next;
       find_own_rank      <= find_own_rank_next;
       find_need_rank     <= find_need_rank_next;
       write_valid        <= write_valid_d;
@@ -457,6 +438,78 @@ module labeler_union (
       carry_force        <= carry_force_d;
       label_overflow     <= label_overflow_d;
     end
+  end
+
+  // Run label, run extent and find labels. A first item takes its root, a
+  // later one the survivor of the merge.
+  logic label_clock;
+  logic run_clock;
+  logic find_clock;
+  logic root_clock;
+
+  // The gates also open during reset, so that a reset that is already low
+  // at start-up is taken at a clock edge
+  clock_gate u_gate_label (
+    .clk    (clk),
+    .enable (!rst_n || label_load),
+    .gclk   (label_clock)
+  );
+
+  clock_gate u_gate_run (
+    .clk    (clk),
+    .enable (!rst_n || run_load),
+    .gclk   (run_clock)
+  );
+
+  clock_gate u_gate_find (
+    .clk    (clk),
+    .enable (!rst_n || find_load),
+    .gclk   (find_clock)
+  );
+
+  clock_gate u_gate_root (
+    .clk    (clk),
+    .enable (!rst_n || root_load),
+    .gclk   (root_clock)
+  );
+
+  always_ff @(posedge label_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      s_label <= '0;
+      s_rank  <= '0;
+    end else if (head_first) begin
+      s_label <= root;
+      s_rank  <= root_rank;
+    end else begin
+      s_label <= survivor;
+      s_rank  <= merged_rank;
+    end
+  end
+
+  always_ff @(posedge run_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      run_start <= '0;
+      run_end   <= '0;
+    end else begin
+      run_start <= head_start;
+      run_end   <= head_end;
+    end
+  end
+
+  always_ff @(posedge find_clock or negedge rst_n) begin
+    if (!rst_n)
+      find_cur <= '0;
+    else if (state == UNION_HOP_WAIT)
+      find_cur <= return_parent;
+    else
+      find_cur <= head_parent;
+  end
+
+  always_ff @(posedge root_clock or negedge rst_n) begin
+    if (!rst_n)
+      find_root <= '0;
+    else
+      find_root <= return_parent;
   end
 
   // Invariants

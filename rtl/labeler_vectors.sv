@@ -79,22 +79,39 @@ module labeler_vectors (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free      <= '1;
-      absorbed  <= '0;
-      keep      <= '0;
-      seen_cur  <= '0;
-      seen_prev <= '0;
+      free     <= '1;
+      absorbed <= '0;
+      seen_cur <= '0;
     end else begin
       free <= (free & ~(write_new ? write_hit : '0)) | release_hit | (swap ? bulk_release : '0);
       if (swap) begin
-        absorbed  <= '0;
-        keep      <= absorbed & seen_cur;
-        seen_cur  <= '0;
-        seen_prev <= seen_cur;
+        absorbed <= '0;
+        seen_cur <= '0;
       end else begin
-        absorbed  <= absorbed | (write_absorb ? write_hit : '0);
-        seen_cur  <= seen_cur | (carry_bit ? carry_hit : '0);
+        absorbed <= absorbed | (write_absorb ? write_hit : '0);
+        seen_cur <= seen_cur | (carry_bit ? carry_hit : '0);
       end
+    end
+  end
+
+  // keep and seen_prev change only at the row end, as whole vectors
+  logic row_end_clock;
+
+  // The gate also opens during reset, so that a reset that is already low
+  // at start-up is taken at a clock edge
+  clock_gate u_gate_row_end (
+    .clk    (clk),
+    .enable (!rst_n || swap),
+    .gclk   (row_end_clock)
+  );
+
+  always_ff @(posedge row_end_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      keep      <= '0;
+      seen_prev <= '0;
+    end else begin
+      keep      <= absorbed & seen_cur;
+      seen_prev <= seen_cur;
     end
   end
 

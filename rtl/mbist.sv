@@ -92,7 +92,6 @@ module mbist #(
       busy       <= 1'b0;
       guard      <= '0;
       element    <= '0;
-      addr       <= '0;
       second_op  <= 1'b0;
       ev_done    <= 1'b0;
       ev_refused <= 1'b0;
@@ -116,7 +115,6 @@ module mbist #(
           if (guard == 4'(GUARD_CYCLES - 1)) begin
             state     <= S_MARCH;
             element   <= '0;
-            addr      <= '0;
             second_op <= 1'b0;
           end
         end
@@ -126,14 +124,11 @@ module mbist #(
             second_op <= 1'b1;
           end else begin
             second_op <= 1'b0;
-            if (!last_addr) begin
-              addr <= descending ? addr - 9'd1 : addr + 9'd1;
-            end else if (element == 3'(LAST_ELEMENT)) begin
+            if (last_addr && element == 3'(LAST_ELEMENT)) begin
               state <= S_LEAVE;
               guard <= '0;
-            end else begin
+            end else if (last_addr) begin
               element <= element + 3'd1;
-              addr    <= (element >= 3'd2) ? 9'd511 : 9'd0;
             end
           end
         end
@@ -159,17 +154,55 @@ module mbist #(
     end
   end
 
+  // Address counter, held through the second operation of a step and the
+  // last step of the test
+  logic enter_done;
+  logic addr_step;
+  logic addr_load;
+  logic addr_clock;
+
+  assign enter_done = (state == S_ENTER) && (guard == 4'(GUARD_CYCLES - 1));
+  assign addr_step  = (state == S_MARCH) && !(two_ops && !second_op)
+                      && !(last_addr && element == 3'(LAST_ELEMENT));
+  assign addr_load  = enter_done || addr_step;
+
+  // The gates also open during reset, so that a reset that is already low
+  // at start-up is taken at a clock edge
+  clock_gate u_gate_addr (
+    .clk    (clk),
+    .enable (!rst_n || addr_load),
+    .gclk   (addr_clock)
+  );
+
+  always_ff @(posedge addr_clock or negedge rst_n) begin
+    if (!rst_n)
+      addr <= '0;
+    else if (enter_done)
+      addr <= '0;
+    else if (!last_addr)
+      addr <= descending ? addr - 9'd1 : addr + 9'd1;
+    else
+      addr <= (element >= 3'd2) ? 9'd511 : 9'd0;
+  end
 
   // ==========================================================================
   // Fail flags
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic flags_clock;
+
+  clock_gate u_gate_flags (
+    .clk    (clk),
+    .enable (!rst_n || accept || busy),
+    .gclk   (flags_clock)
+  );
+
+  always_ff @(posedge flags_clock or negedge rst_n) begin
     if (!rst_n)
       fail_flags <= '0;
     else if (accept)
       fail_flags <= '0;
-    else if (busy)
+    else
       fail_flags <= fail_flags | bist_fail;
   end
 

@@ -105,12 +105,27 @@ module moment_gen #(
   logic [10:0] queue_end   [QUEUE];
   logic [9:0]  queue_row   [QUEUE];
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      queue_start[queue_write] <= mg_start;
-      queue_end[queue_write]   <= mg_end;
-      queue_row[queue_write]   <= mg_row;
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    logic        entry_clock;
+    logic [10:0] start_value;
+    logic [10:0] end_value;
+    logic [9:0]  row_value;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .enable (accept && (queue_write == 3'(i))),
+      .gclk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      start_value <= mg_start;
+      end_value   <= mg_end;
+      row_value   <= mg_row;
     end
+
+    assign queue_start[i] = start_value;
+    assign queue_end[i]   = end_value;
+    assign queue_row[i]   = row_value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,13 +169,18 @@ module moment_gen #(
   logic [10:0] start_a;
   logic [10:0] end_a;
   logic [9:0]  row_a;
+  logic        step_a_clock;
 
-  always_ff @(posedge clk) begin
-    if (load_a) begin
-      start_a <= next_start;
-      end_a   <= next_end;
-      row_a   <= next_row;
-    end
+  clock_gate u_gate_step_a (
+    .clk    (clk),
+    .enable (load_a),
+    .gclk   (step_a_clock)
+  );
+
+  always_ff @(posedge step_a_clock) begin
+    start_a <= next_start;
+    end_a   <= next_end;
+    row_a   <= next_row;
   end
 
   // Pixel count n and a = floor((n + 1) / 3), which is the third of whichever
@@ -203,14 +223,20 @@ module moment_gen #(
   assign small_product = 21'(small_left) * 21'(small_right);
 
   // Phase 0 results, read in phase 1 and in phase 0 of step B
-  always_ff @(posedge clk) begin
-    if (~phase & proceed & run_a) begin
-      end_product_0 <= pronic;
-      m01_0         <= small_product;
-      third_0       <= third;
-      neighbour_0   <= neighbour;
-      exact_0       <= (residue == 2'd1);
-    end
+  logic phase_0_clock;
+
+  clock_gate u_gate_phase_0 (
+    .clk    (clk),
+    .enable (~phase & proceed & run_a),
+    .gclk   (phase_0_clock)
+  );
+
+  always_ff @(posedge phase_0_clock) begin
+    end_product_0 <= pronic;
+    m01_0         <= small_product;
+    third_0       <= third;
+    neighbour_0   <= neighbour;
+    exact_0       <= (residue == 2'd1);
   end
 
   // Phase 1: 2 S1, 2 T and the factor D of 2 S2
@@ -252,18 +278,26 @@ module moment_gen #(
   logic [9:0]  row_b;
   logic [19:0] m10_b;
   logic [20:0] f1_total_b;
+  logic        step_b_load;
+  logic        step_b_clock;
 
-  always_ff @(posedge clk) begin
-    if (phase & run_a) begin
-      start_b       <= start_a;
-      end_b         <= end_a;
-      row_b         <= row_a;
-      count_b       <= count_a;
-      m10_b         <= 20'(product_difference >> 1);
-      f1_total_b    <= 21'(product_total >> 1);
-      sum2_factor_b <= sum2_factor;
-      sum2_extra_b  <= exact_0 ? third_0 : 9'd0;
-    end
+  assign step_b_load = phase & run_a;
+
+  clock_gate u_gate_step_b (
+    .clk    (clk),
+    .enable (step_b_load),
+    .gclk   (step_b_clock)
+  );
+
+  always_ff @(posedge step_b_clock) begin
+    start_b       <= start_a;
+    end_b         <= end_a;
+    row_b         <= row_a;
+    count_b       <= count_a;
+    m10_b         <= 20'(product_difference >> 1);
+    f1_total_b    <= 21'(product_total >> 1);
+    sum2_factor_b <= sum2_factor;
+    sum2_extra_b  <= exact_0 ? third_0 : 9'd0;
   end
 
   // ==========================================================================
@@ -277,6 +311,8 @@ module moment_gen #(
   logic [29:0] head_m11;
   logic [30:0] head_m02;
   logic [39:0] head_m30;
+  logic [9:0]  head_m30_low;
+  logic [29:0] head_m30_high;
   logic [39:0] head_m21;
   logic [39:0] head_m12;
   logic [40:0] head_m03;
@@ -285,10 +321,16 @@ module moment_gen #(
   // end of phase 0 of step B, so one register feeds the row cube product
   // without a select.
   logic [30:0] cube_operand;
+  logic        cube_clock;
 
-  always_ff @(posedge clk) begin
-    if ((phase & run_a) | load_first)
-      cube_operand <= wide_product;
+  clock_gate u_gate_cube (
+    .clk    (clk),
+    .enable (step_b_load | load_first),
+    .gclk   (cube_clock)
+  );
+
+  always_ff @(posedge cube_clock) begin
+    cube_operand <= wide_product;
   end
 
   // Row products: y y2n then y 2 S2, y S1 then y (y S1)
@@ -307,23 +349,54 @@ module moment_gen #(
   assign cube_carry   = phase ? head_m30[39:10] : 30'd0;
   assign cube_product = 31'(f1_total_b) * 31'(cube_digit) + 31'(cube_carry);
 
-  always_ff @(posedge clk) begin
-    if (load_first) begin
-      head_m00 <= count_b;
-      head_m10 <= m10_b;
-      head_m01 <= m01_0;
-      head_m02 <= cube_operand;
-      head_m11 <= row_square[29:0];
-      head_m03 <= row_cube;
-      head_m30 <= 40'(cube_product);
-    end
-    if (load_second) begin
-      head_m20 <= cube_operand[30:1];
-      head_m21 <= row_cube[40:1];
-      head_m12 <= row_square;
-      head_m30 <= {cube_product[29:0], head_m30[9:0]};
-    end
+  // The lower ten bits of m30 come with the first half only, the rest of it
+  // is written in both halves
+  logic first_clock;
+  logic second_clock;
+  logic m30_clock;
+
+  clock_gate u_gate_first (
+    .clk    (clk),
+    .enable (load_first),
+    .gclk   (first_clock)
+  );
+
+  clock_gate u_gate_second (
+    .clk    (clk),
+    .enable (load_second),
+    .gclk   (second_clock)
+  );
+
+  clock_gate u_gate_m30 (
+    .clk    (clk),
+    .enable (load_first | load_second),
+    .gclk   (m30_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    head_m00     <= count_b;
+    head_m10     <= m10_b;
+    head_m01     <= m01_0;
+    head_m02     <= cube_operand;
+    head_m11     <= row_square[29:0];
+    head_m03     <= row_cube;
+    head_m30_low <= cube_product[9:0];
   end
+
+  always_ff @(posedge second_clock) begin
+    head_m20 <= cube_operand[30:1];
+    head_m21 <= row_cube[40:1];
+    head_m12 <= row_square;
+  end
+
+  always_ff @(posedge m30_clock) begin
+    if (load_second)
+      head_m30_high <= cube_product[29:0];
+    else
+      head_m30_high <= 30'(cube_product[30:10]);
+  end
+
+  assign head_m30 = {head_m30_high, head_m30_low};
 
   assign ctb_mom = {
     49'(head_m03),
@@ -399,9 +472,8 @@ module moment_gen #(
     assign term       = x_term + row_term;
     assign projection = 12'(term >>> 11);
 
-    always_ff @(posedge clk) begin
-      if (load_first)
-        start_projection <= projection;
+    always_ff @(posedge first_clock) begin
+      start_projection <= projection;
     end
 
     // The vertical direction does not depend on x, so one register serves
@@ -409,9 +481,8 @@ module moment_gen #(
     if (COS == 0) begin : g_vertical
       assign end_projection = start_projection;
     end else begin : g_sloped
-      always_ff @(posedge clk) begin
-        if (load_second)
-          end_projection <= projection;
+      always_ff @(posedge second_clock) begin
+        end_projection <= projection;
       end
     end
 

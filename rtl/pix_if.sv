@@ -93,28 +93,59 @@ module pix_if (
     if (!rst_n) begin
       frame_active <= 1'b0;
       line_open    <= 1'b0;
-      x            <= '0;
-      row          <= '0;
     end else if (frame_start) begin
       frame_active <= 1'b1;
       line_open    <= 1'b0;
-      x            <= '0;
-      row          <= '0;
     end else begin
       if (frame_end)
         frame_active <= 1'b0;
 
-      if (pix_valid) begin
+      if (pix_valid)
         line_open <= 1'b1;
-        if (x != 11'(LINE_PIXELS))
-          x <= x + 11'd1;
-      end else if (line_end) begin
+      else if (line_end)
         line_open <= 1'b0;
-        x         <= '0;
-        if (row != 11'(FRAME_LINES))
-          row <= row + 11'd1;
-      end
     end
+  end
+
+  // Column and line counters, both saturating
+  logic x_load;
+  logic row_load;
+  logic x_clock;
+  logic row_clock;
+
+  assign x_load   = frame_start || (pix_valid && x != 11'(LINE_PIXELS)) || (!pix_valid && line_end);
+  assign row_load = frame_start || (!pix_valid && line_end && row != 11'(FRAME_LINES));
+
+  // The gates also open during reset, so that a reset that is already low
+  // at start-up is taken at a clock edge
+  clock_gate u_gate_x (
+    .clk    (clk_pix),
+    .enable (!rst_n || x_load),
+    .gclk   (x_clock)
+  );
+
+  clock_gate u_gate_row (
+    .clk    (clk_pix),
+    .enable (!rst_n || row_load),
+    .gclk   (row_clock)
+  );
+
+  always_ff @(posedge x_clock or negedge rst_n) begin
+    if (!rst_n)
+      x <= '0;
+    else if (frame_start || !pix_valid)
+      x <= '0;
+    else
+      x <= x + 11'd1;
+  end
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
+    if (!rst_n)
+      row <= '0;
+    else if (frame_start)
+      row <= '0;
+    else
+      row <= row + 11'd1;
   end
 
   // ==========================================================================
@@ -131,19 +162,21 @@ module pix_if (
   // line end tells whether it carries eol
   assign pack_next = (count == 4'd0) ? 16'(foreground) : (pack | (16'(foreground) << count));
 
+  logic pack_load;
+  logic pack_clock;
+  logic hold_clock;
+
+  assign pack_load = accept && !(frame_start || line_end);
+
   always_ff @(posedge clk_pix or negedge rst_n) begin
     if (!rst_n) begin
       count      <= '0;
-      pack       <= '0;
       hold_valid <= 1'b0;
-      hold_word  <= '0;
     end else if (frame_start || line_end) begin
       count      <= '0;
       hold_valid <= 1'b0;
     end else if (accept) begin
-      pack <= pack_next;
       if (count == 4'd15) begin
-        hold_word  <= pack_next;
         hold_valid <= 1'b1;
         count      <= '0;
       end else begin
@@ -151,6 +184,32 @@ module pix_if (
         count      <= count + 4'd1;
       end
     end
+  end
+
+  clock_gate u_gate_pack (
+    .clk    (clk_pix),
+    .enable (!rst_n || pack_load),
+    .gclk   (pack_clock)
+  );
+
+  clock_gate u_gate_hold (
+    .clk    (clk_pix),
+    .enable (!rst_n || (pack_load && count == 4'd15)),
+    .gclk   (hold_clock)
+  );
+
+  always_ff @(posedge pack_clock or negedge rst_n) begin
+    if (!rst_n)
+      pack <= '0;
+    else
+      pack <= pack_next;
+  end
+
+  always_ff @(posedge hold_clock or negedge rst_n) begin
+    if (!rst_n)
+      hold_word <= '0;
+    else
+      hold_word <= pack_next;
   end
 
   // ==========================================================================

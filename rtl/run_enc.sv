@@ -178,10 +178,6 @@ module run_enc
       synced     <= 1'b0;
       word_valid <= 1'b0;
       word_sof   <= 1'b0;
-      word_eol   <= 1'b0;
-      word_eof   <= 1'b0;
-      word_count <= '0;
-      word_bits  <= '0;
       word_pos   <= '0;
     end else if (fifo_resync) begin
       synced     <= 1'b0;
@@ -191,10 +187,6 @@ module run_enc
         synced     <= 1'b1;
         word_valid <= 1'b1;
         word_sof   <= fifo_rd_data[23];
-        word_eol   <= fifo_rd_data[22];
-        word_eof   <= fifo_rd_data[21];
-        word_count <= fifo_rd_data[19:16];
-        word_bits  <= fifo_rd_data[15:0];
         word_pos   <= '0;
       end else if (consume) begin
         word_valid <= 1'b0;
@@ -211,34 +203,48 @@ module run_enc
     end
   end
 
+  // Word contents
+  logic word_clock;
+
+  // The gates also open during reset, so that a reset that is already low
+  // at start-up is taken at a clock edge
+  clock_gate u_gate_word (
+    .clk    (clk),
+    .enable (!rst_n || load),
+    .gclk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      word_eol   <= 1'b0;
+      word_eof   <= 1'b0;
+      word_count <= '0;
+      word_bits  <= '0;
+    end else begin
+      word_eol   <= fifo_rd_data[22];
+      word_eof   <= fifo_rd_data[21];
+      word_count <= fifo_rd_data[19:16];
+      word_bits  <= fifo_rd_data[15:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_open    <= 1'b0;
-      run_start   <= '0;
-      x           <= '0;
       line_open   <= 1'b0;
-      row         <= '0;
-      last_row    <= '0;
       frame_open  <= 1'b0;
-      frame_num   <= 8'hff;
       line_close  <= 1'b0;
       frame_close <= 1'b0;
     end else begin
       if (start_frame) begin
         frame_open <= 1'b1;
-        frame_num  <= frame_num + 8'd1;
-        row        <= '0;
-        x          <= '0;
         line_open  <= 1'b0;
         run_open   <= 1'b0;
       end
 
       if (step) begin
         run_open  <= pixel;
-        x         <= x + 11'd1;
         line_open <= 1'b1;
-        if (pixel && !run_open)
-          run_start <= x;
       end
 
       if (close_run)
@@ -247,9 +253,6 @@ module run_enc
       if (end_line) begin
         line_close <= 1'b0;
         line_open  <= 1'b0;
-        x          <= '0;
-        last_row   <= row;
-        row        <= row + 10'd1;
       end else if (set_line_close) begin
         line_close <= 1'b1;
       end
@@ -263,6 +266,90 @@ module run_enc
     end
   end
 
+  // Position, row and frame counters. A frame start, a pixel step and a line
+  // end never come in the same cycle.
+  logic run_start_load;
+  logic x_load;
+  logic row_load;
+  logic run_start_clock;
+  logic x_clock;
+  logic row_clock;
+  logic last_row_clock;
+  logic frame_clock;
+
+  assign run_start_load = step & pixel & ~run_open;
+  assign x_load         = start_frame | step | end_line;
+  assign row_load       = start_frame | end_line;
+
+  clock_gate u_gate_run_start (
+    .clk    (clk),
+    .enable (!rst_n || run_start_load),
+    .gclk   (run_start_clock)
+  );
+
+  clock_gate u_gate_x (
+    .clk    (clk),
+    .enable (!rst_n || x_load),
+    .gclk   (x_clock)
+  );
+
+  clock_gate u_gate_row (
+    .clk    (clk),
+    .enable (!rst_n || row_load),
+    .gclk   (row_clock)
+  );
+
+  clock_gate u_gate_last_row (
+    .clk    (clk),
+    .enable (!rst_n || end_line),
+    .gclk   (last_row_clock)
+  );
+
+  clock_gate u_gate_frame (
+    .clk    (clk),
+    .enable (!rst_n || start_frame),
+    .gclk   (frame_clock)
+  );
+
+  always_ff @(posedge run_start_clock or negedge rst_n) begin
+    if (!rst_n)
+      run_start <= '0;
+    else
+      run_start <= x;
+  end
+
+  always_ff @(posedge x_clock or negedge rst_n) begin
+    if (!rst_n)
+      x <= '0;
+    else if (step)
+      x <= x + 11'd1;
+    else
+      x <= '0;
+  end
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
+    if (!rst_n)
+      row <= '0;
+    else if (end_line)
+      row <= row + 10'd1;
+    else
+      row <= '0;
+  end
+
+  always_ff @(posedge last_row_clock or negedge rst_n) begin
+    if (!rst_n)
+      last_row <= '0;
+    else
+      last_row <= row;
+  end
+
+  always_ff @(posedge frame_clock or negedge rst_n) begin
+    if (!rst_n)
+      frame_num <= 8'hff;
+    else
+      frame_num <= frame_num + 8'd1;
+  end
+
   // ==========================================================================
   // Token output with skid register
   // ==========================================================================
@@ -273,46 +360,76 @@ module run_enc
   logic [9:0]  skid_row;
   logic [7:0]  skid_frame;
 
+  logic tok_load;
+  logic skid_load;
+  logic tok_clock;
+  logic skid_clock;
+
+  assign skid_load = tok_valid & ~tok_ready & emit;
+  assign tok_load  = ~(tok_valid & ~tok_ready) & (skid_valid | emit);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tok_valid  <= 1'b0;
-      tok_kind   <= '0;
-      tok_start  <= '0;
-      tok_end    <= '0;
-      tok_row    <= '0;
-      tok_frame  <= '0;
       skid_valid <= 1'b0;
+    end else if (tok_valid && !tok_ready) begin
+      if (emit)
+        skid_valid <= 1'b1;
+    end else if (skid_valid) begin
+      tok_valid  <= 1'b1;
+      skid_valid <= 1'b0;
+    end else begin
+      tok_valid <= emit;
+    end
+  end
+
+  clock_gate u_gate_tok (
+    .clk    (clk),
+    .enable (!rst_n || tok_load),
+    .gclk   (tok_clock)
+  );
+
+  clock_gate u_gate_skid (
+    .clk    (clk),
+    .enable (!rst_n || skid_load),
+    .gclk   (skid_clock)
+  );
+
+  always_ff @(posedge tok_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tok_kind  <= '0;
+      tok_start <= '0;
+      tok_end   <= '0;
+      tok_row   <= '0;
+      tok_frame <= '0;
+    end else if (skid_valid) begin
+      tok_kind  <= skid_kind;
+      tok_start <= skid_start;
+      tok_end   <= skid_end;
+      tok_row   <= skid_row;
+      tok_frame <= skid_frame;
+    end else begin
+      tok_kind  <= emit_kind;
+      tok_start <= emit_start;
+      tok_end   <= emit_end;
+      tok_row   <= emit_row;
+      tok_frame <= frame_num;
+    end
+  end
+
+  always_ff @(posedge skid_clock or negedge rst_n) begin
+    if (!rst_n) begin
       skid_kind  <= '0;
       skid_start <= '0;
       skid_end   <= '0;
       skid_row   <= '0;
       skid_frame <= '0;
-    end else if (tok_valid && !tok_ready) begin
-      if (emit) begin
-        skid_valid <= 1'b1;
-        skid_kind  <= emit_kind;
-        skid_start <= emit_start;
-        skid_end   <= emit_end;
-        skid_row   <= emit_row;
-        skid_frame <= frame_num;
-      end
-    end else if (skid_valid) begin
-      tok_valid  <= 1'b1;
-      tok_kind   <= skid_kind;
-      tok_start  <= skid_start;
-      tok_end    <= skid_end;
-      tok_row    <= skid_row;
-      tok_frame  <= skid_frame;
-      skid_valid <= 1'b0;
     end else begin
-      tok_valid <= emit;
-      if (emit) begin
-        tok_kind  <= emit_kind;
-        tok_start <= emit_start;
-        tok_end   <= emit_end;
-        tok_row   <= emit_row;
-        tok_frame <= frame_num;
-      end
+      skid_kind  <= emit_kind;
+      skid_start <= emit_start;
+      skid_end   <= emit_end;
+      skid_row   <= emit_row;
+      skid_frame <= frame_num;
     end
   end
 

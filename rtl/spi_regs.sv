@@ -93,16 +93,29 @@ module spi_regs #(
     if (!bit_rst_n) begin
       edge_count <= '0;
       shift_in   <= '0;
-      addr_in    <= '0;
-      is_read    <= 1'b0;
     end else begin
       shift_in <= {shift_in[13:0], spi_mosi};
       if (edge_count != 6'd32)
         edge_count <= edge_count + 6'd1;
-      if (edge_count == 6'd7) begin
-        is_read <= shift_in[6];
-        addr_in <= {shift_in[5:0], spi_mosi};
-      end
+    end
+  end
+
+  // Command byte
+  logic command_clock;
+
+  clock_gate u_gate_command (
+    .clk    (spi_sclk),
+    .enable (edge_count == 6'd7),
+    .gclk   (command_clock)
+  );
+
+  always_ff @(posedge command_clock or negedge bit_rst_n) begin
+    if (!bit_rst_n) begin
+      is_read <= 1'b0;
+      addr_in <= '0;
+    end else begin
+      is_read <= shift_in[6];
+      addr_in <= {shift_in[5:0], spi_mosi};
     end
   end
 
@@ -126,6 +139,11 @@ module spi_regs #(
   // Requests held across transfers
   // ==========================================================================
 
+  logic write_complete;
+  logic write_hold_clock;
+
+  assign write_complete = (edge_count == 6'd31) && !is_read;
+
   // These registers are cleared by the chip reset alone, so a request
   // survives spi_csn rising right after the last edge
   always_ff @(posedge spi_sclk or negedge rst_pad_n) begin
@@ -133,18 +151,29 @@ module spi_regs #(
       rd_req       <= 1'b0;
       rd_addr_hold <= '0;
       wr_req       <= 1'b0;
-      wr_addr_hold <= '0;
-      wr_data_hold <= '0;
     end else begin
       if (edge_count == 6'd7 && shift_in[6]) begin
         rd_req       <= ~rd_req;
         rd_addr_hold <= {shift_in[5:0], spi_mosi};
       end
-      if (edge_count == 6'd31 && !is_read) begin
-        wr_req       <= ~wr_req;
-        wr_addr_hold <= addr_in;
-        wr_data_hold <= {shift_in, spi_mosi};
-      end
+      if (write_complete)
+        wr_req <= ~wr_req;
+    end
+  end
+
+  clock_gate u_gate_write_hold (
+    .clk    (spi_sclk),
+    .enable (write_complete),
+    .gclk   (write_hold_clock)
+  );
+
+  always_ff @(posedge write_hold_clock or negedge rst_pad_n) begin
+    if (!rst_pad_n) begin
+      wr_addr_hold <= '0;
+      wr_data_hold <= '0;
+    end else begin
+      wr_addr_hold <= addr_in;
+      wr_data_hold <= {shift_in, spi_mosi};
     end
   end
 
@@ -228,7 +257,6 @@ module spi_regs #(
       bist_start    <= 1'b0;
       bist_inject   <= 1'b0;
       bist_sel      <= '0;
-      thresh        <= THRESH_RESET;
       thresh_wr     <= 1'b0;
     end else begin
       bist_start <= write_ctrl & wr_data_hold[2];
@@ -239,9 +267,63 @@ module spi_regs #(
         bist_inject   <= wr_data_hold[3];
         bist_sel      <= wr_data_hold[7:4];
       end
-      if (write_thresh)
-        thresh <= wr_data_hold[9:0];
     end
+  end
+
+  // Register words, one gate each
+  logic line_max_load;
+  logic thresh_clock;
+  logic irq_mask_clock;
+  logic line_max_clock;
+  logic frame_count_clock;
+  logic blob_count_clock;
+  logic rd_data_clock;
+
+  assign line_max_load = write_line_cycles || (line_done && (line_cycles > line_max));
+
+  // The gates also open during reset, so that a reset that is already low
+  // at start-up is taken at a clock edge
+  clock_gate u_gate_thresh (
+    .clk    (clk),
+    .enable (!rst_n || write_thresh),
+    .gclk   (thresh_clock)
+  );
+
+  clock_gate u_gate_irq_mask (
+    .clk    (clk),
+    .enable (!rst_n || write_irq_mask),
+    .gclk   (irq_mask_clock)
+  );
+
+  clock_gate u_gate_line_max (
+    .clk    (clk),
+    .enable (!rst_n || line_max_load),
+    .gclk   (line_max_clock)
+  );
+
+  clock_gate u_gate_frame_count (
+    .clk    (clk),
+    .enable (!rst_n || frame_done),
+    .gclk   (frame_count_clock)
+  );
+
+  clock_gate u_gate_blob_count (
+    .clk    (clk),
+    .enable (!rst_n || blob_done),
+    .gclk   (blob_count_clock)
+  );
+
+  clock_gate u_gate_rd_data (
+    .clk    (clk),
+    .enable (!rst_n || rd_pulse),
+    .gclk   (rd_data_clock)
+  );
+
+  always_ff @(posedge thresh_clock or negedge rst_n) begin
+    if (!rst_n)
+      thresh <= THRESH_RESET;
+    else
+      thresh <= wr_data_hold[9:0];
   end
 
   // STATUS: a new event wins over a clear in the same cycle
@@ -257,34 +339,36 @@ module spi_regs #(
   end
 
   // IRQ_MASK
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge irq_mask_clock or negedge rst_n) begin
     if (!rst_n)
       irq_mask <= '0;
-    else if (write_irq_mask)
+    else
       irq_mask <= wr_data_hold & IRQ_MASK_BITS;
   end
 
   // LINE_CYCLES: a write wins over a line end in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge line_max_clock or negedge rst_n) begin
     if (!rst_n)
       line_max <= '0;
     else if (write_line_cycles)
       line_max <= '0;
-    else if (line_done && (line_cycles > line_max))
+    else
       line_max <= line_cycles;
   end
 
   // FRAME_COUNT and BLOB_COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge frame_count_clock or negedge rst_n) begin
+    if (!rst_n)
       frame_count <= '0;
-      blob_count  <= '0;
-    end else begin
-      if (frame_done)
-        frame_count <= frame_count + 16'd1;
-      if (blob_done)
-        blob_count <= blob_count + 16'd1;
-    end
+    else
+      frame_count <= frame_count + 16'd1;
+  end
+
+  always_ff @(posedge blob_count_clock or negedge rst_n) begin
+    if (!rst_n)
+      blob_count <= '0;
+    else
+      blob_count <= blob_count + 16'd1;
   end
 
   // ==========================================================================
@@ -311,14 +395,18 @@ module spi_regs #(
   end
 
   // The held read data is stable before the acknowledge toggles
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge rd_data_clock or negedge rst_n) begin
+    if (!rst_n)
       rd_data_q <= '0;
-      rd_ack    <= 1'b0;
-    end else if (rd_pulse) begin
+    else
       rd_data_q <= read_value;
-      rd_ack    <= ~rd_ack;
-    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      rd_ack <= 1'b0;
+    else if (rd_pulse)
+      rd_ack <= ~rd_ack;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -316,6 +316,77 @@ def case_lag():
     return canvas.levels()
 
 
+def case_winner():
+    """A run over 30 dots fills the bank queue, and the next run joins a dot
+    to a blob of higher rank, which must survive."""
+    canvas = Canvas(640, 3)
+    for cell in range(8):
+        x = 80 * cell
+        for i in range(30):
+            canvas.rect(x + 2 * i, x + 2 * i, 0, 1)
+        canvas.run(2, x, x + 58)
+
+        left = x + 62
+        canvas.rect(left, left, 0, 1)
+        canvas.dot(left + 2, 0)
+        canvas.dot(left + 4, 0)
+        canvas.run(1, left + 2, left + 4)
+        canvas.run(2, left, left + 4)
+    return canvas.levels()
+
+
+def case_lag_end():
+    """Merges up to the last column of the last row, so the frame ends while
+    the labeler still lags."""
+    canvas = Canvas(WIDTH, 2)
+    for x in range(779, WIDTH, 2):
+        canvas.dot(x, 0)
+    for x in range(780, WIDTH - 1, 2):
+        canvas.dot(x, 1)
+    return canvas.levels()
+
+
+def case_keep():
+    """Last free label taken by the 512th run of a row. The row before joins
+    a label of rank 1 to one that absorbed a dot, so the survivor decides
+    whether the other waits one more row as kept."""
+    canvas = Canvas(WIDTH, 6)
+    fillers = 150
+    for i in range(fillers):
+        canvas.rect(2 * i, 2 * i, 0, 4)
+
+    # Dots joined by one run
+    chain = fillers * 2 + 2
+    for i in range(30):
+        canvas.rect(chain + 2 * i, chain + 2 * i, 0, 2)
+    canvas.rect(chain, chain + 58, 3, 4)
+
+    # Z dot, T pair, X pair and Y dot; row 3 joins Z to T, then T to X
+    z = chain + 61
+    t = z + 2
+    u = t + 8
+    canvas.rect(z, z, 0, 2)
+    canvas.dot(t, 0)
+    canvas.dot(t + 2, 0)
+    canvas.run(1, t, t + 2)
+    canvas.run(2, t, t + 4)
+    canvas.dot(u, 0)
+    canvas.dot(u + 2, 0)
+    canvas.run(1, u, u + 2)
+    canvas.rect(u + 5, u + 5, 0, 1)
+    canvas.run(2, u, u + 5)
+    canvas.run(3, z, t)
+    canvas.run(3, t + 2, u)
+    canvas.run(4, z, u)
+
+    # New dots up to the last label, then one run over everything
+    start = u + 10
+    for i in range(360):
+        canvas.dot(start + 2 * i, 4)
+    canvas.run(5, 0, start + 720)
+    return canvas.levels()
+
+
 def row_overflow():
     canvas = Canvas(WIDTH, 4)
     canvas.run(0, 0, WIDTH - 1)
@@ -367,6 +438,12 @@ CASES = {
     "case_chain":     (case_chain, "chain of five links under 440 runs; one parent "
                                    "read each after the first find"),
     "case_lag":       (case_lag, "merges packed on both sides of a line boundary"),
+    "case_winner":    (case_winner, "dot joined to a blob of higher rank while the "
+                                    "bank queue is full"),
+    "case_lag_end":   (case_lag_end, "frame that ends while the labeler lags behind "
+                                     "its last row"),
+    "case_keep":      (case_keep, "512 runs in a row that takes the last free label, "
+                                  "after a merge whose survivor is kept"),
     "row_overflow":   (row_overflow, "row of 640 single-pixel runs"),
     "label_overflow": (label_overflow, "400 roots joined by one run beside 240 new "
                                        "dots; 128 find no label"),

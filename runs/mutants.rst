@@ -1,0 +1,48 @@
+.. ============================================================================
+.. mutants.rst
+.. Mutant survivors and the tests they gave
+.. ============================================================================
+
+===============================
+Mutant Check: Survivors
+===============================
+
+The first mutant run caught 24 of 30 mutants over all modules (bar 85%) and 13 of
+20 in control logic (bar 70%). Each survivor was traced to what it changes at
+the pins, and those that a user could see got a test:
+
+* BIST_SEL written by writes to other registers: the spi run writes CTRL, then
+  THRESH and LINE_CYCLES, and reads CTRL back.
+* A union that ignores bank back-pressure: image case_winner, where a run over 30
+  dots fills the bank queue before a join with a rank-1 blob.
+* A lost frame end when a sof word arrives while the labeler is behind: image
+  case_lag_end, whose last row is full of merges to the last column.
+* Rank growing on every link: image case_keep, whose 512th run takes exactly the
+  last free label, so a wrongly kept label drops a run.
+* A line cycle counter that counts too little: the workload run checks
+  LINE_CYCLES against the issue spacing of its busiest row, 1789 cycles.
+
+The run after these tests caught 24 of 30 over all modules and 17 of 20 in
+control logic, so the control bar passes. The draw had moved meanwhile, because
+the clock gates changed the RTL. The six survivors over all modules were traced
+by reading the RTL and by debug builds:
+
+=========================================  ===========================================
+Survivor                                   What it changes
+=========================================  ===========================================
+Parent prefetch label, bit 6 stuck at 0    A prefetch that is issued again from slot 1;
+                                           cycles only, hidden behind the bank
+Previous-row read blocked after a marker   Up to two extra reads at a row end; the
+                                           labeler takes no token until the swap anyway
+CORDIC input length at zero                Nothing: the bit length of zero is 0
+Threshold capture on the toggle            The value is taken within two pixel clocks
+                                           of a write instead of after the toggle
+Close-queue ready                          Closes every second cycle; line_cycles of
+                                           the workload 1833 against 1837
+Shared item rank                           The rank used by a union when the queue
+                                           tail shares a label, reached by no test
+=========================================  ===========================================
+
+The mutant check stays open in the pending list with this figure. A check that
+pins line_cycles to the RTL's own count would catch the timing-only survivors,
+but the specification gives only the upper limit, so no such check was added.

@@ -205,3 +205,17 @@ ci-fault: $(STAGE_DIR)/5_place.odb
 doc-image: $(BUILD)/place.png
 	@mkdir -p doc/images
 	convert $(BUILD)/place.png -resize 640x640 -colors 64 doc/images/placed.png
+
+# ------------------------------------------------------------------------------
+# Back end and sign-off
+# ------------------------------------------------------------------------------
+include flow/backend.mk
+
+.PHONY: signoff
+SIGNOFF_DIR := build/signoff_run
+
+# The whole sign-off on the merged GDS, then the project's own checks of the
+# routed design.
+signoff: gds
+	signoff run signoff/bfe_chip.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)
+	python3 scripts/check_floorplan.py $(FINAL_DEF)

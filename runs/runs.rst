@@ -14,15 +14,18 @@ Every run that decided something is listed in the following table. Slacks are at
 the slow corner with 5% derate and 0.26 ns setup uncertainty, with ideal clocks
 before the clock tree. Area is the standard-cell area without fill and decap.
 
-===  =============  =========  ========  ========  =========  ========  ===  ======  ============  ===================
-Run  Commit         Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells   Area (um2)    Record
-===  =============  =========  ========  ========  =========  ========  ===  ======  ============  ===================
-P1   af53436        placement  -0.552    -2.834    not run    n/a       n/a  81,217  not recorded  trial_placement.rst
-P2   af53436 + RTL  placement  -6.532    -8.203    not run    n/a       n/a  74,611  1,474,730     scan_paths.rst
-P3   d286ac3        placement  -0.396    -1.457    not run    n/a       n/a  74,611  1,474,730     scan_paths.rst
-===  =============  =========  ========  ========  =========  ========  ===  ======  ============  ===================
+===  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
+Run  Commit              Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells   Area (um2)    Record
+===  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
+P1   af53436             placement  -0.552    -2.834    not run    n/a       n/a  81,217  not recorded  trial_placement.rst
+P2   af53436 + RTL       placement  -6.532    -8.203    not run    n/a       n/a  74,611  1,474,730     scan_paths.rst
+P3   d286ac3             placement  -0.396    -1.457    not run    n/a       n/a  74,611  1,474,730     scan_paths.rst
+R1   590a574 + back end  route      +0.077    0.000     -0.143     0         0    64,790  1,570,216     signoff_first.rst
+===  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
 generator, P2 and P3 with EXT_DIRS = 6 and the shared-multiplier moment
-generator. No run has reached the clock tree or routing yet, so hold, overflow and
-DRC are not measured.
+generator. R1 adds the clock gates, runs the back-end stages to a merged GDS and
+gives its slacks from the flow's own extraction (setup at the slow corner, hold at
+the fast one); its overflow and DRC columns are the router's counts after detailed
+routing. The whole sign-off of R1 is in signoff_first.rst.

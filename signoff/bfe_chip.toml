@@ -6,10 +6,13 @@ include  = "signoff/bfe_chip.limits.toml"
 design   = "design.json"
 patience = 4
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/bfe_chip.v"
-def   = "build/flow/pnr/final.def"
-gds   = "build/flow/bfe_chip.gds"
+synth = "$build/synth/bfe_chip.v"
+def   = "$build/pnr/final.def"
+gds   = "$build/bfe_chip.gds"
 
 # The layout is made with the kit's own technology, cell and pad views, whose
 # top via rules are named unlike those of the stock flow's copies.
@@ -102,7 +105,7 @@ reason = "pixel FIFO pointers in Gray code, each through sync_2ff into the other
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core.u_fifo.mem"]
+from   = ["u_core.u_fifo.g_row[*].word"]
 reason = "FIFO words are held in the pixel domain and read once the synchronized write pointer covers them"
 
 [[crossing]]

@@ -1,0 +1,498 @@
+# ==============================================================================
+# cts.tcl : clock trees, descriptor port leaves, timing repair
+# ==============================================================================
+
+source flow/stages.tcl
+open_corners 6_spares
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set_dont_use $::env(PNR_DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set start [clock seconds]
+
+# ------------------------------------------------------------------------------
+# Descriptor port registers by their pads
+# ------------------------------------------------------------------------------
+# Data and forwarded clock leave the chip through pads of one type, so the
+# host's window is lost only to skew and wire inside. Each port register, with
+# the cells between it and its pad, moves to the core edge in front of the pad,
+# and the divider and the forwarded clock's inverter move to the dsc_clk pad.
+set cx1 [microns [$core xMin]]
+set cy1 [microns [$core yMin]]
+set cx2 [microns [$core xMax]]
+set cy2 [microns [$core yMax]]
+set inset $::env(PORT_INSET)
+set ko_x [expr {$cx2 - $::env(KEEPOUT_SIZE)}]
+set ko_y [expr {$cy2 - $::env(KEEPOUT_SIZE)}]
+
+proc pad_of {port} {
+    foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    error "cts: no pad on $port"
+}
+
+# Point in the core in front of a pad, kept out of the keep-out.
+proc front_of {pad} {
+    set box [$pad getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$x > $::cx2} {
+        set x [expr {$::cx2 - $::inset}]
+        if {$y > $::ko_y} {
+            set y [expr {$::ko_y - $::inset}]
+        }
+    } elseif {$y > $::cy2} {
+        set y [expr {$::cy2 - $::inset}]
+        if {$x > $::ko_x} {
+            set x [expr {$::ko_x - $::inset}]
+        }
+    } elseif {$x < $::cx1} {
+        set x [expr {$::cx1 + $::inset}]
+    } else {
+        set y [expr {$::cy1 + $::inset}]
+    }
+    return [list $x $y]
+}
+
+# Cells from an output pad back to its register: buffers, inverters and the
+# scan-out multiplexer, and the register itself.
+proc chain_to_register {pad} {
+    set cells {}
+    set net [[$pad findITerm c2p] getNet]
+    while {[set driver [driver_of $net]] ne "NULL"} {
+        set inst [$driver getInst]
+        lappend cells $inst
+        if {[is_flop $inst]} {
+            break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A0]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $cells
+}
+
+# Cells from an input pad forward to the registers that sample it.
+proc chain_from_pad {pad} {
+    set cells {}
+    set nets [list [[$pad findITerm p2c] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || $inst eq $pad} {
+                continue
+            }
+            if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend cells $inst
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                lappend cells $inst
+                lappend nets [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+            }
+        }
+    }
+    return $cells
+}
+
+# A register also takes the inverter that clocks it alone, and the inverter
+# that feeds its own output back, as in the divider's toggle flop.
+proc companions {inst} {
+    set found {}
+    foreach pin {CLK D} {
+        set net [[$inst findITerm $pin] getNet]
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set inverter [$driver getInst]
+        set source [[$inverter findITerm A] getNet]
+        if {($pin eq "CLK" && [llength [$net getITerms]] == 2) \
+                || ($pin eq "D" && [driver_of $source] ne "NULL" && [[driver_of $source] getInst] eq $inst)} {
+            lappend found $inverter
+        }
+    }
+    return $found
+}
+
+# Loads of a net that are not kept move behind a new buffer beside the driver,
+# so that a port register or the divider drives its pad path alone.
+proc split_loads {net keep name} {
+    set driver [driver_of $net]
+    set moving {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && [$iterm getInst] ni $keep} {
+            lappend moving $iterm
+        }
+    }
+    if {![llength $moving]} {
+        return
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::env(PORT_SPLIT_BUFFER)] $name]
+    set branch [odb::dbNet_create $::block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $moving {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+}
+
+set port_registers {}
+set moved 0
+set splits 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![string match dsc_* $port]} {
+        continue
+    }
+    set pad [pad_of $port]
+    set output [$pad findITerm c2p]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set cells [chain_to_register $pad]
+    } else {
+        set cells [chain_from_pad $pad]
+    }
+    set chain $cells
+    foreach inst $chain {
+        if {[is_flop $inst]} {
+            if {$port ne "dsc_clk"} {
+                lappend port_registers $inst
+            }
+            lappend cells {*}[companions $inst]
+        }
+    }
+    lassign [front_of $pad] x y
+    foreach inst $cells {
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus PLACED
+        incr moved
+        if {[is_flop $inst] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            split_loads [[$inst findITerm Q] getNet] [concat $chain $pad] port_split_[incr splits]
+        }
+        # The scan-out multiplexer drives its pad as hard as the forwarded
+        # clock's inverter does, since the pad's delay follows the edge it gets.
+        if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && $port ne "dsc_clk"} {
+            $inst swapMaster [[ord::get_db] findMaster $::env(PORT_MUX_CELL)]
+            $inst setDoNotTouch 1
+        }
+    }
+    puts "cts: $port at [format {%.0f %.0f} $x $y]: [lmap inst $cells {$inst getName}]"
+}
+detailed_placement
+puts "cts: $moved cells moved to the descriptor pads, [llength $port_registers] registers"
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# The trees start at the root multiplexers, which select scan_clk in test mode.
+# The kit's fanout limit of 8 holds on clock nets too. A bound on skew, where
+# the tree builder takes one, comes with the tool's own options.
+set tool_options [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : {}}]
+clock_tree_synthesis \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -buf_list             $::env(CTS_BUFFERS) \
+    -root_buf             $::env(CTS_ROOT_BUFFER) \
+    -apply_ndr            none \
+    {*}$tool_options
+report_cts -out_file $report_dir/cts_tree.rpt
+puts "cts: trees built [expr {[clock seconds] - $start}] s"
+
+# The tree builder balances registers, not the inverter that forwards the
+# divided clock to its pad, which would see the clock a tree's latency before
+# the port registers do. The inverter joins the leaf of the port register
+# nearest to it, so that data and forwarded clock leave one leaf.
+set forward [$block findInst u_core.u_clk_rst.u_fwd_inv]
+lassign [$forward getLocation] fx fy
+set nearest ""
+foreach inst $port_registers {
+    set leaf [[$inst findITerm CLK] getNet]
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {[llength [$leaf getITerms]] <= $::env(CTS_CLUSTER_SIZE) && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+        set nearest [list $distance $leaf $inst]
+    }
+}
+if {$nearest eq ""} {
+    error "cts: no leaf of a descriptor port register has room for the forwarded clock"
+}
+lassign $nearest distance leaf inst
+[$forward findITerm A] disconnect
+[$forward findITerm A] connect $leaf
+puts "cts: forwarded clock taken from [$leaf getName], the leaf of [$inst getName]"
+
+read_built_constraints
+estimate_parasitics -placement
+report_slack "cts: tree"
+
+# ------------------------------------------------------------------------------
+# SRAM clocks ahead of the registers
+# ------------------------------------------------------------------------------
+# The SRAM read takes most of a cycle, and hold into its inputs is the
+# closest of the chip. Each leaf buffer that clocks SRAM pins alone is moved
+# onto the net of the core clock's tree, near it and with room for a load,
+# whose arrival brings the pins nearest SRAM_ADVANCE ahead of the mean of the
+# registers. Nets behind clock gates are left out.
+proc tree_nets {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|slgcp|mux2)} [[$inst getMaster] getName]] \
+                && [[$iterm getMTerm] getName] in {A A0 A1 CLK}} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[tree_nets [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+proc buffered_nets {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            lappend found {*}[buffered_nets [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] \
+                arrival_max_rise]
+}
+
+set found [clock_arrivals clk max [clock_dividers] 0]
+set register_mean [expr {[tcl::mathop::+ {*}[dict values $found]] / [dict size $found]}]
+set target [expr {$register_mean - $::env(SRAM_ADVANCE)}]
+
+set taps {}
+foreach net [buffered_nets [[[$block findInst u_core.u_clk_rst.u_mux_clk.u_cell] findITerm X] getNet]] {
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+        lappend taps [list $net $driver]
+    }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BLOCK* [[$inst getMaster] getType]]} {
+        continue
+    }
+    foreach pin {A_CLK A_BIST_CLK} {
+        set driver [driver_of [[$inst findITerm $pin] getNet]]
+        if {$driver ne "NULL"} {
+            dict set leaves [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+}
+set advanced 0
+dict for {name leaf} $leaves {
+    set sink ""
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            if {![string match BLOCK* [[[$iterm getInst] getMaster] getType]]} {
+                set sink ""
+                break
+            }
+            set sink $iterm
+        }
+    }
+    if {$sink eq ""} {
+        continue
+    }
+    set input [$leaf findITerm A]
+    set through [expr {[pin_arrival $sink] - [pin_arrival $input]}]
+    lassign [$leaf getLocation] lx ly
+    set best [list [expr {abs([pin_arrival $input] + $through - $target)}] [$input getNet]]
+    foreach tap $taps {
+        lassign $tap net tap_driver
+        lassign [[$tap_driver getInst] getLocation] x y
+        set distance [microns [expr {abs($x - $lx) + abs($y - $ly)}]]
+        if {[llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE) || $distance > $::env(SRAM_TAP_REACH)} {
+            continue
+        }
+        set miss [expr {abs([pin_arrival $tap_driver] + $through - $target)}]
+        if {$miss < [lindex $best 0]} {
+            set best [list $miss $net]
+        }
+    }
+    if {[lindex $best 1] ne [$input getNet]} {
+        $input disconnect
+        $input connect [lindex $best 1]
+        incr advanced
+    }
+}
+puts "cts: $advanced SRAM leaves moved on the tree, aiming $::env(SRAM_ADVANCE) ns ahead of\
+      [format %.3f $register_mean] ns"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Repairs leave nets under case analysis alone, but scan_en and test_mode
+# switch in the scan mode and need a buffer tree, so both are repaired with
+# their case analysis lifted for the while.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_built_constraints
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_slack "cts: repaired"
+puts "cts: repaired [expr {[clock seconds] - $start}] s"
+
+# ------------------------------------------------------------------------------
+# Trunk rule
+# ------------------------------------------------------------------------------
+# Nets that drive other tree cells get double width and spacing. The rule is
+# given after repair, which can stop on nets that carry one.
+create_ndr -name clock_trunk -width $::env(TRUNK_WIDTH) -spacing $::env(TRUNK_SPACING)
+set trunks 0
+foreach root {clk pix spi dsc} {
+    set root_net [[[$block findInst u_core.u_clk_rst.u_mux_$root.u_cell] findITerm X] getNet]
+    foreach net [tree_nets $root_net] {
+        set drives_tree 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+                set drives_tree 1
+            }
+        }
+        if {$drives_tree} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunks
+        }
+    }
+}
+puts "cts: $trunks trunk nets on the clock_trunk rule"
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+report_clock_latency -digits 3 > $report_dir/cts_latency.rpt
+report_clock_skew -digits 3 > $report_dir/cts_skew.rpt
+report_clock_skew -hold -digits 3 >> $report_dir/cts_skew.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack > $report_dir/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_drv.rpt
+
+# Port registers and SRAM clock pins against the mean arrival of their clock's
+# registers; no SRAM clock is moved off the tree on purpose.
+set dividers [clock_dividers]
+
+# Registers at the signal pads, by the chains that link them to their pads.
+set pad_registers {}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set pad [pad_of [$bterm getName]]
+    set output [$pad findITerm c2p]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set cells [chain_to_register $pad]
+    } elseif {[$pad findITerm p2c] ne "NULL" && [[$pad findITerm p2c] getNet] ne "NULL"} {
+        set cells [chain_from_pad $pad]
+    } else {
+        continue
+    }
+    foreach inst $cells {
+        if {[is_flop $inst]} {
+            lappend pad_registers [string map {\\ ""} "[$inst getName]/CLK"]
+        }
+    }
+}
+
+set channel [open $report_dir/cts_ports.rpt w]
+puts $channel "Offsets of the registers at signal pads and of the SRAM clock pins from the"
+puts $channel "mean clock arrival at the registers (late at the slow corner, early at the"
+puts $channel "fast corner). The SRAM clocks run ahead on purpose."
+foreach clock {clk dsc_clk_div pix_clk spi_sclk} {
+    foreach edge {max min} corner {slow fast} {
+        set registers [dict values [clock_arrivals $clock $edge $dividers 0]]
+        set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+        puts $channel ""
+        puts $channel [format "%s %s: mean of %d registers %.3f ns" $clock $corner [llength $registers] $mean]
+        set ports 0.0
+        set srams 0.0
+        dict for {pin arrival} [clock_arrivals $clock $edge $dividers] {
+            set offset [expr {$arrival - $mean}]
+            if {$pin in $pad_registers} {
+                set ports [expr {max($ports, abs($offset))}]
+            } elseif {[string match *u_macro/A*CLK $pin]} {
+                set srams [expr {min($srams, $offset)}]
+            } else {
+                continue
+            }
+            puts $channel [format "  %-56s %7.3f  %+7.3f" $pin $arrival $offset]
+        }
+        puts $channel [format "  pad registers within %.3f ns, SRAM clocks up to %.3f ns ahead" $ports [expr {-$srams}]]
+        puts [format "cts: %-11s %s pad registers within %.3f ns of the mean, SRAM clocks up to %.3f ns ahead" \
+                  $clock $corner $ports [expr {-$srams}]]
+    }
+}
+close $channel
+
+# Buffer trees of the test ports, which placement saw under case analysis.
+proc buffer_tree {net depth} {
+    set loads 0
+    set buffers 0
+    set fanout [expr {[llength [$net getITerms]] - 1}]
+    set deepest $depth
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+            set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+            lassign [buffer_tree [$output getNet] [expr {$depth + 1}]] sub_loads sub_buffers sub_fanout sub_depth
+            incr loads $sub_loads
+            incr buffers [expr {$sub_buffers + 1}]
+            set fanout [expr {max($fanout, $sub_fanout)}]
+            set deepest [expr {max($deepest, $sub_depth)}]
+        } else {
+            incr loads
+        }
+    }
+    return [list $loads $buffers $fanout $deepest]
+}
+foreach port {scan_en test_mode} {
+    lassign [buffer_tree [[[pad_of $port] findITerm p2c] getNet] 0] loads buffers fanout depth
+    puts "cts: $port drives $loads pins through $buffers buffers, $depth levels, largest fanout $fanout"
+}
+
+report_clock_trees cts $report_dir/cts_clocks.rpt
+report_slack "cts: final"
+save_stage 7_cts

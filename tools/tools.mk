@@ -28,3 +28,9 @@ run_equiv    = python3 tools/eqcheck_job.py $(1) && (cd $(1) && $(EQUIV_TOOL) --
 # ------------------------------------------------------------------------------
 # Lines of a log that mean a constraint matched nothing or an object was missed.
 SDC_MISS_PATTERN := STA-03(49|51|61|63|66)|STA-047[0-9]|nothing is named|names nothing
+
+# ------------------------------------------------------------------------------
+# Tool options by stage
+# ------------------------------------------------------------------------------
+# The tree builder spends skew on timing unless its skew is bounded.
+CTS_TOOL_ARGS := -max_skew 0.15

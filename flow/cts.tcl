@@ -457,9 +457,12 @@ foreach clock {clk dsc_clk_div pix_clk spi_sclk} {
             }
             puts $channel [format "  %-56s %7.3f  %+7.3f" $pin $arrival $offset]
         }
-        puts $channel [format "  pad registers within %.3f ns, SRAM clocks up to %.3f ns ahead" $ports [expr {-$srams}]]
-        puts [format "cts: %-11s %s pad registers within %.3f ns of the mean, SRAM clocks up to %.3f ns ahead" \
-                  $clock $corner $ports [expr {-$srams}]]
+        set summary [format "pad registers within %.3f ns of the mean" $ports]
+        if {$srams < 0} {
+            append summary [format ", SRAM clocks up to %.3f ns ahead" [expr {-$srams}]]
+        }
+        puts $channel "  $summary"
+        puts [format "cts: %-11s %s %s" $clock $corner $summary]
     }
 }
 close $channel

@@ -46,12 +46,12 @@ def draws_on(cell, index):
     return used[key]
 
 
-def outlines(numbers):
+def outlines(numbers, skip=("sealring", "fill_")):
     found = db.Region()
     indexes = [layer(number, datatype) for number in numbers for datatype in (0, 2)]
     for instance in top.each_inst():
         cell = instance.cell
-        if cell.name.startswith("sealring") or cell.name.startswith("fill_"):
+        if cell.name.startswith(skip):
             continue
         if any(draws_on(cell, index) for index in indexes):
             found.insert(instance.bbox())
@@ -86,9 +86,9 @@ def fill(name, number, region, size_x, size_y, pitch_x, pitch_y):
 # Fill
 # ------------------------------------------------------------------------------
 # Activ and GatPoly fill stays 1.5 um from every cell, which holds the kit's
-# distances to wells, contacts and gates inside the cells. Each takes the lead
-# in every other block of a checkerboard, since GatPoly fill must keep 1.1 um
-# from Activ and would otherwise find no room beside the Activ tiles.
+# distances to wells, contacts and gates inside the cells. Activ fill takes
+# the lead in two blocks of three and GatPoly fill in the third, since GatPoly
+# fill must keep 1.1 um from Activ and finds no room beside the Activ tiles.
 cells_all = outlines([1, 5, 31, 8, 10, 30, 50, 67, 126, 134])
 no_device = cells_all.sized(microns(1.5))
 block = microns(100.0)
@@ -96,16 +96,20 @@ die = top.bbox()
 checker = db.Region()
 for column in range(die.width() // block + 1):
     for row in range(die.height() // block + 1):
-        if (column + row) % 2 == 0:
+        if (column + row) % 3:
             checker.insert(db.Box(column * block, row * block, (column + 1) * block, (row + 1) * block))
 added = {}
-device_room = inside - no_device
-region = (device_room & checker) - drawn([1]).sized(microns(1.1)) - db.Region(top.shapes(layer(1, 23)))
-added[1] = fill("fill_activ", 1, region, 3.4, 3.4, 5.0, 5.0)
+device_room = inside - no_device - drawn([1]).sized(microns(1.1)) - db.Region(top.shapes(layer(1, 23)))
+added[1] = fill("fill_activ", 1, device_room & checker, 3.4, 3.4, 4.4, 4.4)
 
 activ_fill = db.Region(top.begin_shapes_rec(layer(1, 22)))
 region = device_room - activ_fill.sized(microns(1.1)) - db.Region(top.shapes(layer(5, 23)))
 added[5] = fill("fill_gatpoly", 5, region, 5.0, 1.4, 6.0, 2.6)
+
+# Activ fill then takes what room GatPoly fill left in its own blocks.
+gatpoly_fill = db.Region(top.begin_shapes_rec(layer(5, 22)))
+region = device_room - activ_fill.sized(microns(0.5)) - gatpoly_fill.sized(microns(1.1))
+added[1] += fill("fill_activ_rest", 1, region, 3.4, 3.4, 4.4, 4.4)
 
 # Metal fill keeps at least 0.6 um from wires, from cells of its layer and
 # from other fill, above the kit's 0.42 um; TopMetal fill keeps 3 um. Large
@@ -113,8 +117,10 @@ added[5] = fill("fill_gatpoly", 5, region, 5.0, 1.4, 6.0, 2.6)
 # squares, each into the room that the ones before leave.
 metals = {8: "metal1", 10: "metal2", 30: "metal3", 50: "metal4", 67: "metal5", 126: "topmetal1", 134: "topmetal2"}
 upright = {10, 50}
+# Filler cells draw on Metal1 only their rails, which the top cell's rails
+# cover, so Metal1 fill may stand between the rails inside them.
 for number, name in metals.items():
-    metal = drawn([number]) + outlines([number])
+    metal = drawn([number]) + outlines([number], ("sealring", "fill_", "sg13g2_fill_"))
     excluded = db.Region(top.shapes(layer(number, 23))) + db.Region(top.shapes(layer(number, 24)))
     if number in (126, 134):
         region = inside - metal.sized(microns(3.0)) - excluded

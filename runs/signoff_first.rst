@@ -62,3 +62,12 @@ reset bypass of the scan mode keep their raw hold and removal, and the scan cloc
 reaches the port registers unbalanced. The IR source points were typed for an
 earlier outline. The signal limit of Metal5 is broken only at the bond pads, whose
 pins lie on the top metal. These stand in the pending list as the next work.
+
+4 Fault in the Merged GDS
+=========================
+
+The GDS of R1 was streamed before a fix to the stream script, which had placed
+every standard cell 0.24 um right and 0.22 um up of its place in the database.
+The decks of this run therefore judge a wrong GDS, and their results are not
+valid. The checks that read the database (routing, antenna, grid, timing) are not
+affected. The GDS must be rebuilt with make gds before the decks run again.

@@ -27,6 +27,17 @@ SRAM_ADVANCE      := 0.30
 SRAM_TAP_REACH    := 300
 
 # ------------------------------------------------------------------------------
+# Test modes
+# ------------------------------------------------------------------------------
+CONSTRAINTS_DIR    := constraints
+SCAN_DELAY_CELL    := sg13g2_dlygate4sd3_1
+SCAN_DELAY_MOST    := 40
+SCAN_HOLD_MARGIN   := 0.05
+SPEC_HOLD_UNCERTAINTY := 0.05
+SCAN_SETUP_GUARD   := 0.60
+SCAN_TESTER_INPUTS := pix_data* pix_lval pix_fval dsc_ready spi_mosi spi_csn rst_n scan_en
+
+# ------------------------------------------------------------------------------
 # Decap and filler cells
 # ------------------------------------------------------------------------------
 DECAP_CELLS       := sg13g2_decap_8 sg13g2_decap_4
@@ -64,7 +75,8 @@ BONDPAD_SIZE      := 70.0
 GDS_DIR      := $(BUILD)/gds
 FINAL_DEF    := $(STAGE_DIR)/final.def
 CHIP_GDS     := $(BUILD)/$(DESIGN_TOP).gds
-BACKEND_TCL  := $(PNR_COMMON) flow/backend.mk flow/stages.tcl flow/spare_map.tcl
+BACKEND_TCL  := $(PNR_COMMON) flow/backend.mk flow/stages.tcl flow/spare_map.tcl flow/scan_timing.tcl \
+                $(wildcard constraints/*.sdc)
 KLAYOUT_RUN   = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
 .PHONY: spares cts fill route gds route-image

@@ -20,45 +20,8 @@ set start [clock seconds]
 # host's window is lost only to skew and wire inside. Each port register, with
 # the cells between it and its pad, moves to the core edge in front of the pad,
 # and the divider and the forwarded clock's inverter move to the dsc_clk pad.
-set cx1 [microns [$core xMin]]
-set cy1 [microns [$core yMin]]
-set cx2 [microns [$core xMax]]
-set cy2 [microns [$core yMax]]
-set inset $::env(PORT_INSET)
-set ko_x [expr {$cx2 - $::env(KEEPOUT_SIZE)}]
-set ko_y [expr {$cy2 - $::env(KEEPOUT_SIZE)}]
 
-proc pad_of {port} {
-    foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
-        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
-            return [$iterm getInst]
-        }
-    }
-    error "cts: no pad on $port"
-}
 
-# Point in the core in front of a pad, kept out of the keep-out.
-proc front_of {pad} {
-    set box [$pad getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$x > $::cx2} {
-        set x [expr {$::cx2 - $::inset}]
-        if {$y > $::ko_y} {
-            set y [expr {$::ko_y - $::inset}]
-        }
-    } elseif {$y > $::cy2} {
-        set y [expr {$::cy2 - $::inset}]
-        if {$x > $::ko_x} {
-            set x [expr {$::ko_x - $::inset}]
-        }
-    } elseif {$x < $::cx1} {
-        set x [expr {$::cx1 + $::inset}]
-    } else {
-        set y [expr {$::cy1 + $::inset}]
-    }
-    return [list $x $y]
-}
 
 # Cells from an output pad back to its register: buffers, inverters and the
 # scan-out multiplexer, and the register itself.
@@ -251,24 +214,6 @@ report_slack "cts: tree"
 # onto the net of the core clock's tree, near it and with room for a load,
 # whose arrival brings the pins nearest SRAM_ADVANCE ahead of the mean of the
 # registers. Nets behind clock gates are left out.
-proc tree_nets {net} {
-    set found [list $net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv|slgcp|mux2)} [[$inst getMaster] getName]] \
-                && [[$iterm getMTerm] getName] in {A A0 A1 CLK}} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[tree_nets [$output getNet]]
-                }
-            }
-        }
-    }
-    return $found
-}
 proc buffered_nets {net} {
     set found [list $net]
     foreach iterm [$net getITerms] {
@@ -355,16 +300,45 @@ puts "cts: $advanced SRAM leaves moved on the tree, aiming $::env(SRAM_ADVANCE) 
 # Repairs leave nets under case analysis alone, but scan_en and test_mode
 # switch in the scan mode and need a buffer tree, so both are repaired with
 # their case analysis lifted for the while.
+# The enable's tree and the reset's are built again first.
+source flow/scan_timing.tcl
+foreach port {scan_en rst_n} {
+    lassign [rebuild_input_tree $port] cells loads
+    puts "cts: $port tree of $cells buffers and inverters to $loads loads taken out"
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_built_constraints
+puts "cts: [hold_input_tree scan_en] buffers of the scan_en tree kept from repair"
+
+# The test modes join the functional one, so that every repair from here on
+# keeps all three: the scan clock is balanced, the tester inputs delayed, and
+# setup and hold repaired over every mode and corner.
+add_test_modes
+estimate_parasitics -placement
+report_mode_slack "cts: modes"
+set scan_report [open $report_dir/cts_scan.rpt w]
+puts $scan_report "Scan mode: delay cells at the root multiplexers' scan inputs and after the"
+puts $scan_report "tester inputs' pads (flow/scan_timing.tcl), figures from placement estimates."
+puts $scan_report ""
+balance_scan_clock $scan_report
+puts $scan_report ""
+estimate_parasitics -placement
+delay_tester_inputs $scan_report
+close $scan_report
+estimate_parasitics -placement
+report_mode_slack "cts: scan balanced"
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_hold_margins
+repair_timing -hold -hold_margin 0
+read_mode_constraints
 detailed_placement
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
 report_slack "cts: repaired"
+report_mode_slack "cts: repaired"
 puts "cts: repaired [expr {[clock seconds] - $start}] s"
 
 # ------------------------------------------------------------------------------
@@ -478,7 +452,7 @@ proc buffer_tree {net depth} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
             set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
             lassign [buffer_tree [$output getNet] [expr {$depth + 1}]] sub_loads sub_buffers sub_fanout sub_depth
             incr loads $sub_loads

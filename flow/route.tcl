@@ -4,8 +4,10 @@
 
 source flow/stages.tcl
 source flow/spare_map.tcl
+source flow/scan_timing.tcl
 open_corners 8_fill
 read_built_constraints
+add_test_modes
 
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
@@ -62,19 +64,28 @@ if {[catch {global_route -congestion_report_file $report_dir/route_congestion.rp
 puts "route: global routing [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
-report_slack "route: global"
+report_mode_slack "route: global"
 
-# Repair only what the global routes broke; every round reroutes the changed nets.
-if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] min] < 0} {
+# Repair only what the global routes broke; every round reroutes the changed
+# nets. Every mode counts.
+set broken 0
+foreach scene {slow fast bist_slow bist_fast scan_slow scan_fast} {
+    if {[scene_slack $scene max] < 0 || [scene_slack $scene min] < 0} {
+        set broken 1
+    }
+}
+if {$broken} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -skip_pin_swap
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set_hold_margins
+    repair_timing -hold -hold_margin 0
+    read_mode_constraints
     detailed_placement
     global_connect
     global_route -end_incremental
     estimate_parasitics -global_routing
-    report_slack "route: repaired"
+    report_mode_slack "route: repaired"
 }
 
 # ------------------------------------------------------------------------------
@@ -151,11 +162,14 @@ foreach corner {slow fast} scale [list $::env(RC_SCALE_SLOW) $::env(RC_SCALE_FAS
     set channel [open $::env(STAGE_DIR)/9_route_$corner.spef w]
     puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
     close $channel
-    read_spef -corner $corner $::env(STAGE_DIR)/9_route_$corner.spef
+    foreach scene [list $corner bist_$corner scan_$corner] {
+        read_spef -corner $scene $::env(STAGE_DIR)/9_route_$corner.spef
+    }
     file delete $::env(STAGE_DIR)/9_route_$corner.spef
 }
 unset text
 report_slack "route: extracted"
+report_mode_slack "route: extracted"
 report_clock_trees route $report_dir/route_clocks.rpt
 
 report_checks -path_delay max -group_path_count 5 -sort_by_slack > $report_dir/route_setup.rpt

@@ -15,7 +15,7 @@ proc open_corners {name} {
     foreach lib $::env(LIB_FAST) {
         read_liberty -corner fast $lib
     }
-    read_sdc $::env(FUNC_SDC)
+    read_sdc -mode func $::env(FUNC_SDC)
     set_fitted_rc
 }
 
@@ -24,11 +24,12 @@ proc open_corners {name} {
 # paths 2 ns short. The corners take capacitance up and down as extraction does.
 proc set_fitted_rc {} {
     lassign $::env(WIRE_RC) resistance capacitance
-    foreach corner {slow fast} scale [list $::env(RC_SCALE_SLOW) $::env(RC_SCALE_FAST)] {
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set scale [expr {[string match *fast $scene] ? $::env(RC_SCALE_FAST) : $::env(RC_SCALE_SLOW)}]
         foreach {layer layer_r layer_c} $::env(LAYER_RC) {
-            set_layer_rc -corner $corner -layer $layer -resistance $layer_r -capacitance [expr {$layer_c * $scale}]
+            set_layer_rc -corner $scene -layer $layer -resistance $layer_r -capacitance [expr {$layer_c * $scale}]
         }
-        set_wire_rc -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        set_wire_rc -corner $scene -resistance $resistance -capacitance [expr {$capacitance * $scale}]
     }
 }
 
@@ -116,8 +117,21 @@ proc clock_dividers {} {
     return $dividers
 }
 
-# Clock arrival at each register of a clock, late (max) or early (min),
-# macros included unless left out.
+# Clock arrival at a pin in one scene, early (min), late (max) or midway
+# (mid), for the named clock's rising edge, whichever edge it brings to the pin.
+proc scene_clock_arrival {pin scene edge clock} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+    set number {(-?[0-9]+\.[0-9]+)}
+    set head "\\($clock \\^\\) r"
+    if {[regexp "$head $number:$number" $text -> early late] \
+            || [regexp "$head ---:--- f $number:$number" $text -> early late]} {
+        return [dict get [dict create min $early max $late mid [expr {($early + $late) / 2}]] $edge]
+    }
+    error "no arrival of $clock at [get_full_name $pin] in $scene"
+}
+
+# Clock arrival at each register of a clock, late (max) at the slow corner or
+# early (min) at the fast one, macros included unless left out.
 proc clock_arrivals {clock edge dividers {macros 1}} {
     set found {}
     set half [expr {[get_property [get_clocks $clock] period] / 2}]
@@ -128,10 +142,7 @@ proc clock_arrivals {clock edge dividers {macros 1}} {
         if {!$macros && [get_property [get_cells -of_objects $pin] ref_name] in $::env(MACRO_CELLS)} {
             continue
         }
-        set rise [get_property $pin arrival_${edge}_rise]
-        if {$rise eq ""} {
-            set rise [get_property $pin arrival_${edge}_fall]
-        }
+        set rise [scene_clock_arrival $pin [expr {$edge eq "max" ? "slow" : "fast"}] $edge $clock]
         # Registers on the inverted clock see its falling edge half a period on.
         if {$rise > $half} {
             set rise [expr {$rise - $half}]
@@ -158,4 +169,70 @@ proc report_clock_trees {stage file} {
         }
     }
     close $channel
+}
+
+# ------------------------------------------------------------------------------
+# Pads and clock trees
+# ------------------------------------------------------------------------------
+proc pad_of {port} {
+    set block [ord::get_db_block]
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    error "no pad on $port"
+}
+
+# Point in the core in front of a pad, PORT_INSET inside the core's edge and
+# kept out of the keep-out.
+proc front_of {pad} {
+    set core [[ord::get_db_block] getCoreArea]
+    set cx1 [microns [$core xMin]]
+    set cy1 [microns [$core yMin]]
+    set cx2 [microns [$core xMax]]
+    set cy2 [microns [$core yMax]]
+    set inset $::env(PORT_INSET)
+    set ko_x [expr {$cx2 - $::env(KEEPOUT_SIZE)}]
+    set ko_y [expr {$cy2 - $::env(KEEPOUT_SIZE)}]
+    set box [$pad getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$x > $cx2} {
+        set x [expr {$cx2 - $inset}]
+        if {$y > $ko_y} {
+            set y [expr {$ko_y - $inset}]
+        }
+    } elseif {$y > $cy2} {
+        set y [expr {$cy2 - $inset}]
+        if {$x > $ko_x} {
+            set x [expr {$ko_x - $inset}]
+        }
+    } elseif {$x < $cx1} {
+        set x [expr {$cx1 + $inset}]
+    } else {
+        set y [expr {$cy1 + $inset}]
+    }
+    return [list $x $y]
+}
+
+# Nets of a clock tree below a net, through buffers, inverters, clock gates
+# and multiplexers.
+proc tree_nets {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|slgcp|mux2)} [[$inst getMaster] getName]] \
+                && [[$iterm getMTerm] getName] in {A A0 A1 CLK}} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[tree_nets [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
 }

@@ -20,6 +20,8 @@ run_synth    = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 run_pnr      = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 # pictures: $(call run_image,SCRIPT,LOG)
 run_image    = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash $(1) > $(2) 2>&1
+# gate-level simulation in FOLDER: $(call run_sim,FOLDER,FILE_LIST,TOP,LOG)
+run_sim      = (cd $(1) && timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim $(SIM_ARGS) -f $(2) --top $(3) > $(4) 2>&1)
 # equivalence: $(call run_equiv,FOLDER,LOG)
 run_equiv    = python3 tools/eqcheck_job.py $(1) && (cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(2) 2>&1)
 
@@ -34,3 +36,9 @@ SDC_MISS_PATTERN := STA-03(49|51|61|63|66)|STA-047[0-9]|nothing is named|names n
 # ------------------------------------------------------------------------------
 # The tree builder spends skew on timing unless its skew is bounded.
 CTS_TOOL_ARGS := -max_skew 0.15
+
+# The kit's cell models run with their zero-delay specify blocks off, and the
+# memories take their functional model. Registers start unknown.
+SIM_THREADS  ?= 2
+SIM_TIMEOUT  ?= 900
+SIM_ARGS     := -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) --seed 1

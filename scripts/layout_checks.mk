@@ -1,0 +1,49 @@
+# ==============================================================================
+# layout_checks.mk : layout checks of the routed chip and their faults
+# ==============================================================================
+
+FINAL_DEF        ?= build/flow/pnr/final.def
+CHIP_GDS         ?= build/flow/bfe_chip.gds
+LAYOUT_CHECK_DIR := build/flow/checks
+LAYOUT_FAULT_DIR := $(LAYOUT_CHECK_DIR)/faults
+CHECK_LAYOUT     := python3 scripts/check_layout.py
+
+.PHONY: check-layout fault-layout
+
+# ------------------------------------------------------------------------------
+# Routed chip
+# ------------------------------------------------------------------------------
+check-layout:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@$(CHECK_LAYOUT) $(FINAL_DEF) --gds $(CHIP_GDS) > $(LAYOUT_CHECK_DIR)/layout.log 2>&1; \
+	status=$$?; cat $(LAYOUT_CHECK_DIR)/layout.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+# Each bad copy must make its own check fail with the message given:
+# name, check, DEF, GDS option, message.
+define layout_fault
+	@$(CHECK_LAYOUT) --only $(2) $(3) $(4) > $(LAYOUT_FAULT_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q -E '$(5)' $(LAYOUT_FAULT_DIR)/$(1).log; then \
+	    echo "fault $(1): $(2) failed as it must"; \
+	else \
+	    echo "fault $(1): $(2) did not fail with '$(5)' (exit $$status)"; \
+	    tail -8 $(LAYOUT_FAULT_DIR)/$(1).log; exit 1; \
+	fi
+endef
+
+fault-layout:
+	@mkdir -p $(LAYOUT_FAULT_DIR)
+	@python3 tests/faults/layout_faults.py $(FINAL_DEF) $(LAYOUT_FAULT_DIR) > $(LAYOUT_FAULT_DIR)/faults.log 2>&1 \
+	    || { cat $(LAYOUT_FAULT_DIR)/faults.log; exit 1; }
+	$(call layout_fault,keepout_cell,keep-out,$(LAYOUT_FAULT_DIR)/keepout_cell.def,,^  keep-out: cell .* lies in it$$)
+	$(call layout_fault,keepout_wire,keep-out,$(LAYOUT_FAULT_DIR)/keepout_wire.def,,^  keep-out: net .* wire on Metal3 .* lies in it$$)
+	$(call layout_fault,keepout_gds,keep-out,$(FINAL_DEF),--gds $(LAYOUT_FAULT_DIR)/keepout.gds,^  keep-out \(GDS\): layer 10/0 holds 1 shape in it$$)
+	$(call layout_fault,decap_window,decap,$(LAYOUT_FAULT_DIR)/decap_window.def,,^decap windows +1 empty .*FAIL$$)
+	$(call layout_fault,spare_group,spares,$(LAYOUT_FAULT_DIR)/spare_group.def,,^spare reach .*FAIL$$)
+	$(call layout_fault,topmetal2,topmetal2,$(LAYOUT_FAULT_DIR)/topmetal2.def,,^  TopMetal2: .* are 2.00 um apart over)
+	$(call layout_fault,utilization,utilization,$(LAYOUT_FAULT_DIR)/utilization.def,,^utilization +6[0-9]\.[0-9]+ % .*FAIL$$)
+	@rm -f $(LAYOUT_FAULT_DIR)/*.def
+	@echo "fault-layout: every fault failed its check"

@@ -55,7 +55,26 @@ add_pdn_stripe -grid sram_turned -layer TopMetal1 -width $::env(SRAM_STRAP_WIDTH
 add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram_turned -layers {TopMetal1 TopMetal2}
 
+# pdngen stops straps short of the keep-out's obstruction, closer than the
+# layer's spacing (0.9 um on TopMetal1 against 1.64), which the router flags.
+# A wider obstruction on the strap layers, for pdngen alone, keeps the strap
+# ends and their vias twice the spacing clear.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set guards {}
+foreach layer {TopMetal1 TopMetal2} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set margin [expr {2 * [$tech_layer getSpacing]}]
+    lappend guards [odb::dbObstruction_create $block $tech_layer \
+                        [expr {[$core xMax] - [dbu $::env(KEEPOUT_SIZE)] - $margin}] \
+                        [expr {[$core yMax] - [dbu $::env(KEEPOUT_SIZE)] - $margin}] \
+                        [$core xMax] [$core yMax]]
+}
 pdngen
+foreach guard $guards {
+    odb::dbObstruction_destroy $guard
+}
+
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -144,7 +144,8 @@ test_mode is 1 and scan_en is free, so that both shift and capture are timed at 
 MHz. scan_clk reaches every flip-flop through the root multiplexers, and eight chains
 run from pix_data[7:0] to dsc_data[7:0]. A chain passes from one clock tree to
 another only through a lockup latch. Clock gates are sg13g2_slgcp_1, opened by
-scan_en. In ``bist`` the functional clocks run, the BIST enable register is 1 and
+scan_en. The tester holds rst_n high through shift and capture and pulses it only
+while scan_clk is stopped, so rst_n is not timed in this mode. In ``bist`` the functional clocks run, the BIST enable register is 1 and
 all 13 macros are tested at 115 MHz.
 
 3 Pixel Front End
@@ -687,7 +688,17 @@ edge.
 
 The host sees 8.695 - 7.0 = 1.695 ns for all skew between data and clock at the
 descriptor pins, so the port registers and the divider are placed by the pads on
-balanced leaves. Pixel input hold is met with delay cells on the data inputs. SPI
+balanced leaves. Pixel input hold is met with delay cells on the data inputs.
+
+In the scan mode the tester drives and samples against scan_clk at its pin, with
+0 to 10 ns at the inputs and outputs, while the core clock's tree reaches its
+registers about 5 ns after the pin at the slow corner. The pixel and SPI trees are
+shorter, so delay cells at their root multiplexers' scan inputs bring their mean
+arrival within 0.3 ns of the core clock's. Each tester input is then delayed after
+its pad by as many delay cells as keep the functional setup from that pin 2 ns
+clear, and hold repair pads what is left at the endpoints. The one falling-edge
+register, dsc_if's dsc_ready sampler, has half a period and takes scan_en ahead of
+those delay cells. SPI
 samples spi_mosi and launches spi_miso on the rising edge of spi_sclk, which leaves
 22 ns for spi_miso.
 

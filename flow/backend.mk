@@ -34,8 +34,8 @@ SCAN_DELAY_CELL    := sg13g2_dlygate4sd3_1
 SCAN_DELAY_MOST    := 40
 SCAN_HOLD_MARGIN   := 0.05
 SPEC_HOLD_UNCERTAINTY := 0.05
-SCAN_SETUP_GUARD   := 0.60
-SCAN_TESTER_INPUTS := pix_data* pix_lval pix_fval dsc_ready spi_mosi spi_csn rst_n scan_en
+SCAN_SETUP_GUARD   := 2.00
+SCAN_TESTER_INPUTS := pix_data* pix_lval pix_fval dsc_ready spi_mosi spi_csn scan_en
 
 # ------------------------------------------------------------------------------
 # Decap and filler cells

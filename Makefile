@@ -211,11 +211,21 @@ doc-image: $(BUILD)/place.png
 # ------------------------------------------------------------------------------
 include flow/backend.mk
 
-.PHONY: signoff
+.PHONY: signoff own-checks
 SIGNOFF_DIR := build/signoff_run
+SIGNOFF_JOBS ?= 12
+
+include scripts/sim_checks.mk
+include scripts/layout_checks.mk
 
 # The whole sign-off on the merged GDS, then the project's own checks of the
-# routed design.
+# routed design, each of which must also fail on its bad input.
 signoff: gds
-	signoff run signoff/bfe_chip.toml -D build=$(BUILD) --out $(SIGNOFF_DIR)
+	signoff run signoff/bfe_chip.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
 	python3 scripts/check_floorplan.py $(FINAL_DEF)
+	$(MAKE) --no-print-directory check-layout fault-layout
+	$(MAKE) --no-print-directory check-scan-shift fault-scan-shift
+	$(MAKE) --no-print-directory check-reset-x fault-reset-x

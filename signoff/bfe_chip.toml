@@ -88,12 +88,15 @@ reason = "the 10 pF board load is above the output pad's Liberty limit of 2.1 pF
 # ------------------------------------------------------------------------------
 # Supply
 # ------------------------------------------------------------------------------
-# Each core supply pad feeds the core ring straight in front of it.
+# The pad ring's supply bus joins the core ring over straps on the west and east
+# sides, so each core supply pad feeds the ring at the strap nearest to it; the
+# bus resistance up to that strap is left out. Points written by
+# scripts/supply_points.py from the routed DEF.
 [power]
-sources.VDD = [["TopMetal1", 355.08, 1144.0], ["TopMetal1", 2827.80, 545.0], ["TopMetal1", 2827.80, 2343.0],
-               ["TopMetal2", 479.0, 2831.10], ["TopMetal2", 2513.0, 2831.10], ["TopMetal2", 1035.0, 355.44]]
-sources.VSS = [["TopMetal1", 340.08, 2343.0], ["TopMetal1", 2842.80, 1144.0], ["TopMetal1", 2842.80, 2792.0],
-               ["TopMetal2", 1433.0, 2846.10], ["TopMetal2", 2813.0, 2846.10], ["TopMetal2", 1989.0, 340.44]]
+sources.VDD = [["TopMetal2", 320.04, 1192.49], ["TopMetal2", 2854.58, 596.50], ["TopMetal2", 2854.58, 2386.49],
+               ["TopMetal2", 320.04, 2760.99], ["TopMetal2", 2854.58, 2760.99], ["TopMetal2", 320.04, 378.37]]
+sources.VSS = [["TopMetal2", 322.54, 2340.66], ["TopMetal2", 2852.08, 1146.65], ["TopMetal2", 2852.08, 2787.66],
+               ["TopMetal2", 322.54, 2787.66], ["TopMetal2", 2852.08, 2787.66], ["TopMetal2", 2852.08, 401.65]]
 
 # ------------------------------------------------------------------------------
 # Crossings
@@ -149,12 +152,6 @@ from   = ["rst_n"]
 to     = ["u_core.u_spi.*"]
 modes  = ["func", "bist"]
 reason = "the SPI registers take the pad reset without a synchronizer: spi_sclk is stopped while rst_n rises, and the first transfer starts 200 ns later"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["scan"]
-reason = "in scan mode reset_sync passes the pad reset straight to every register, and the tester drives it against scan_clk"
 
 [[crossing]]
 scheme = "reset"

@@ -46,3 +46,43 @@ Shared item rank                           The rank used by a union when the que
 The mutant check stays open in the pending list with this figure. A check that
 pins line_cycles to the RTL's own count would catch the timing-only survivors,
 but the specification gives only the upper limit, so no such check was added.
+
+Two tests were then added for the survivors that a user can reach:
+
+* Threshold capture on the toggle: the spi run plays case tb_threshold_edge and
+  writes THRESH so that the 32nd SPI edge comes 40 ns, and later 36 ns, before
+  the pixel clock edge that first samples pix_fval high. The write crosses into
+  the core through a two-flop synchronizer and its request into the pixel
+  domain through another, which takes at least 42.4 ns, so each of these frames
+  must still use the old threshold. A capture on every pixel clock applies the
+  new one.
+* Shared item rank: the errors run plays image case_shared_rank. Runs A and B
+  join the two legs of an arch of rank 1, whose runs above both carry the
+  arch's label, and a run over 30 dots holds up the union. B's first item is
+  pushed after A's last item has read the arch's entry, and takes its rank
+  from it. With the wrong rank the tie with blob M goes the other way, the
+  arch's label waits as kept, and the last of 510 new dots in the next row
+  finds no free label.
+
+The second case depends on the labeler's pace. B must end after the arch's
+entry is read and before A's last item leaves the queue, which holds for M
+placed 36 to 43 columns right of the arch's left leg, and it is placed at 40. A change of
+the labeler's timing can move this window, so the case must be checked against
+the mutant again after such a change.
+
+The run after these tests gave the figures in the following table.
+
+=========================  ===========  ===========  =====
+Draw                       Before       After        Bar
+=========================  ===========  ===========  =====
+All modules                24 of 30     25 of 30     26
+Control logic              17 of 20     18 of 20     14
+=========================  ===========  ===========  =====
+
+The spi run catches the threshold capture and the errors run catches the shared
+item rank, which belongs to the control draw. The bar over all modules is still
+missed by one. Its five survivors are the parent prefetch label, the
+previous-row blocking, the CORDIC zero length, the close-queue ready and a run
+encoder token kind without reset (tok_kind), which the table above omitted. The
+two control survivors are the first flag of a pushed item when the item queue
+has space and row_active stuck at 1.

@@ -387,6 +387,58 @@ def case_keep():
     return canvas.levels()
 
 
+def case_shared_rank():
+    """Runs A and B of row 5 join the legs of an arch of rank 1, whose runs in
+    row 4 both carry its own label. B's first item takes the entry that A's
+    last item fetched, while a run over 30 dots holds up the union. Its rank
+    then decides the tie with blob M, and so whether the arch's label waits
+    as kept in row 6, whose last new dot takes the last free label."""
+    canvas = Canvas(WIDTH, 8)
+
+    # Dots joined by one run, which fills the bank queue
+    for i in range(30):
+        canvas.dot(2 * i, 4)
+    canvas.run(5, 0, 58)
+
+    # Q of rank 0
+    q = 62
+    canvas.dot(q, 4)
+
+    # Arch of rank 1 with legs in rows 2 to 4. Y inside it takes its own
+    # label, so the previous-row entry between the legs in row 4 is not the
+    # arch's: X above Y keeps Y's label, and the right leg absorbs Y.
+    a = q + 4
+    canvas.dot(a, 0)
+    canvas.dot(a + 2, 0)
+    canvas.run(1, a, a + 8)
+    for y in (2, 3):
+        canvas.run(y, a, a + 1)
+        canvas.run(y, a + 7, a + 8)
+    canvas.run(3, a + 3, a + 5)
+    canvas.run(4, a, a + 1)
+    canvas.dot(a + 3, 4)
+    canvas.run(4, a + 5, a + 8)
+
+    # M of rank 1; its distance places the end of B, which must come after
+    # the arch's entry is read and before A's last item leaves the queue
+    m = a + 40
+    canvas.dot(m, 3)
+    canvas.dot(m + 6, 3)
+    canvas.run(4, m, m + 6)
+
+    # A joins Q to the left leg, B the right leg to M
+    canvas.run(5, q, a + 1)
+    canvas.run(5, a + 5, m + 1)
+
+    # Blobs go on, and new dots take every free label; one run joins all
+    canvas.run(6, 0, 58)
+    canvas.run(6, q, m + 1)
+    for i in range(510):
+        canvas.dot(m + 4 + 2 * i, 6)
+    canvas.run(7, 0, m + 1024)
+    return canvas.levels()
+
+
 def row_overflow():
     canvas = Canvas(WIDTH, 4)
     canvas.run(0, 0, WIDTH - 1)
@@ -444,6 +496,10 @@ CASES = {
                                      "its last row"),
     "case_keep":      (case_keep, "512 runs in a row that takes the last free label, "
                                   "after a merge whose survivor is kept"),
+    "case_shared_rank": (case_shared_rank, "run whose first item shares the entry of an "
+                                           "arch of rank 1 with the item before it; "
+                                           "the tie decides a kept label before the last "
+                                           "free label is taken"),
     "row_overflow":   (row_overflow, "row of 640 single-pixel runs"),
     "label_overflow": (label_overflow, "400 roots joined by one run beside 240 new "
                                        "dots; 128 find no label"),

@@ -21,6 +21,7 @@ STAGE_DIR   := $(BUILD)/pnr
 LOG_DIR     := $(BUILD)/logs
 REPORT_DIR  := $(BUILD)/reports
 NETLIST     := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SDC_FILES   := $(wildcard constraints/*.sdc)
 
 .EXPORT_ALL_VARIABLES:
 unexport json_field stamp_on_hash
@@ -51,7 +52,7 @@ build/.present:
 # ------------------------------------------------------------------------------
 synth: $(SYNTH_DIR)/done
 
-$(BUILD)/synth.sum: $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/settings.mk \
+$(BUILD)/synth.sum: $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/settings.mk \
                     build/.present FORCE
 	$(stamp_on_hash)
 
@@ -69,11 +70,11 @@ $(SYNTH_DIR)/done: $(BUILD)/synth.sum
 # ------------------------------------------------------------------------------
 floorplan: $(STAGE_DIR)/4_pdn.odb
 
-PNR_COMMON := flow/common.tcl flow/settings.mk tools/tools.mk
+PNR_COMMON := flow/common.tcl flow/settings.mk tools/tools.mk $(SDC_FILES)
 
 $(NETLIST): $(SYNTH_DIR)/done ;
 
-$(BUILD)/1_floorplan.sum: $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl flow/bondpad_70x70.lef $(PNR_COMMON) FORCE
+$(BUILD)/1_floorplan.sum: $(NETLIST) $(SDC_FILES) flow/floorplan.tcl flow/bondpad_70x70.lef $(PNR_COMMON) FORCE
 	$(stamp_on_hash)
 
 $(BUILD)/2_macros.sum: $(STAGE_DIR)/1_floorplan.odb flow/macros.tcl $(PNR_COMMON) FORCE

@@ -21,16 +21,19 @@ TRUNK_SPACING     := *2
 PORT_INSET        := 12
 SETUP_MARGIN      := 0.05
 HOLD_MARGIN       := 0.15
+HOLD_SETUP_GUARD  := 0.80
 PORT_SPLIT_BUFFER := sg13g2_buf_2
 PORT_MUX_CELL     := sg13g2_mux2_2
 SRAM_ADVANCE      := 0.30
 SRAM_TAP_REACH    := 300
+DIVIDER_LEAD      := 0.60
 
 # ------------------------------------------------------------------------------
 # Test modes
 # ------------------------------------------------------------------------------
 CONSTRAINTS_DIR    := constraints
 SCAN_DELAY_CELL    := sg13g2_dlygate4sd3_1
+SCAN_CLOCK_BUFFER  := sg13g2_buf_16
 SCAN_DELAY_MOST    := 40
 SCAN_HOLD_MARGIN   := 0.05
 SPEC_HOLD_UNCERTAINTY := 0.05
@@ -51,6 +54,8 @@ GRT_ADJUST        := Metal1 0.30 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
 ANTENNA_DIODE     := sg13g2_antennanp
 ANTENNA_MARGIN    := 10
 ROUTE_END_ITER    := 64
+ECO_SLEW_MARGIN   := 10
+ECO_CAP_MARGIN    := 10
 RC_RULES          := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 RC_SCALE_SLOW     := 1.12
 RC_SCALE_FAST     := 0.88
@@ -79,12 +84,13 @@ BACKEND_TCL  := $(PNR_COMMON) flow/backend.mk flow/stages.tcl flow/spare_map.tcl
                 $(wildcard constraints/*.sdc)
 KLAYOUT_RUN   = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
-.PHONY: spares cts fill route gds route-image
+.PHONY: spares cts fill route eco gds route-image
 
 spares: $(STAGE_DIR)/6_spares.odb
 cts:    $(STAGE_DIR)/7_cts.odb
 fill:   $(STAGE_DIR)/8_fill.odb
-route:  $(FINAL_DEF)
+route:  $(STAGE_DIR)/9_route.odb
+eco:    $(FINAL_DEF)
 gds:    $(CHIP_GDS) route-image
 route-image: $(BUILD)/route.png
 
@@ -100,8 +106,11 @@ $(BUILD)/8_fill.sum: $(STAGE_DIR)/7_cts.odb flow/fill.tcl $(BACKEND_TCL) FORCE
 $(BUILD)/9_route.sum: $(STAGE_DIR)/8_fill.odb flow/route.tcl $(FUNC_SDC) $(BACKEND_TCL) FORCE
 	$(stamp_on_hash)
 
-$(FINAL_DEF): $(STAGE_DIR)/9_route.odb
-	@cp $(STAGE_DIR)/9_route.def $@
+$(BUILD)/10_eco.sum: $(STAGE_DIR)/9_route.odb flow/eco.tcl $(FUNC_SDC) $(BACKEND_TCL) FORCE
+	$(stamp_on_hash)
+
+$(FINAL_DEF): $(STAGE_DIR)/10_eco.odb
+	@cp $(STAGE_DIR)/10_eco.def $@
 
 # ------------------------------------------------------------------------------
 # GDS: layout, bond pad, seal ring and fill, merged into the top cell

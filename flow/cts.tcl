@@ -106,8 +106,11 @@ proc split_loads {net keep name} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
     foreach iterm $moving {
+        set kept [[$iterm getInst] isDoNotTouch]
+        [$iterm getInst] setDoNotTouch 0
         $iterm disconnect
         $iterm connect $branch
+        [$iterm getInst] setDoNotTouch $kept
     }
     lassign [[$driver getInst] getLocation] x y
     $buffer setLocation $x $y
@@ -295,6 +298,39 @@ puts "cts: $advanced SRAM leaves moved on the tree, aiming $::env(SRAM_ADVANCE) 
       [format %.3f $register_mean] ns"
 
 # ------------------------------------------------------------------------------
+# Divider clock
+# ------------------------------------------------------------------------------
+# The tree builder hangs the divider next to the root, about 2 ns ahead of the
+# registers. In the scan mode the divider is a plain chain register, and that
+# lead breaks the port-register window, so its clock pin moves down the tree
+# to the earliest net within DIVIDER_LEAD of the registers' mean. The divided
+# clock's registers then follow the core clock's by that much more in the
+# functional mode, which the repair below balances on its hold side.
+foreach pin [clock_dividers] {
+    set divider [$block findInst [file dirname $pin]]
+    set clock_pin [$divider findITerm CLK]
+    set target [expr {$register_mean - $::env(DIVIDER_LEAD)}]
+    set best ""
+    foreach tap $taps {
+        lassign $tap net tap_driver
+        set arrival [pin_arrival $tap_driver]
+        if {[llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE) || $arrival < $target} {
+            continue
+        }
+        if {$best eq "" || $arrival < [lindex $best 0]} {
+            set best [list $arrival $net]
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no tree net within $::env(DIVIDER_LEAD) ns of the registers for [$divider getName]"
+    }
+    set before [pin_arrival $clock_pin]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 1]
+    puts [format "cts: divider clock from %.3f to %.3f ns, on %s" $before [lindex $best 0] [[lindex $best 1] getName]]
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # Repairs leave nets under case analysis alone, but scan_en and test_mode
@@ -306,6 +342,17 @@ foreach port {scan_en rst_n} {
     lassign [rebuild_input_tree $port] cells loads
     puts "cts: $port tree of $cells buffers and inverters to $loads loads taken out"
 }
+
+# The scan clock reaches the root multiplexers' scan inputs over a net that
+# placement buffered for slew alone, about 1.7 ns at the slow corner, and the
+# whole scan mode's latency carries that. One strong buffer in front of the pad
+# drives the multiplexers instead, and repairs leave the net alone.
+lassign [rebuild_input_tree scan_clk] cells loads
+set scan_root [insert_after [[[pad_of scan_clk] findITerm p2c] getNet] $::env(SCAN_CLOCK_BUFFER) scan_clk_root \
+                   [front_of [pad_of scan_clk]]]
+$scan_root setDoNotTouch 1
+[[$scan_root findITerm X] getNet] setDoNotTouch 1
+puts "cts: scan_clk buffers taken out ($cells), $loads multiplexer inputs on [$scan_root getName]"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_built_constraints
@@ -331,7 +378,7 @@ report_mode_slack "cts: scan balanced"
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 set_hold_margins
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 0 -setup_margin $::env(HOLD_SETUP_GUARD)
 read_mode_constraints
 detailed_placement
 global_connect

@@ -79,7 +79,7 @@ if {$broken} {
     repair_design
     repair_timing -setup -skip_pin_swap
     set_hold_margins
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin 0 -setup_margin $::env(SETUP_MARGIN)
     read_mode_constraints
     detailed_placement
     global_connect

@@ -85,11 +85,17 @@ proc mean_arrival {pins scene} {
 # A pin moved onto another net, kept cells too.
 proc move_iterm {iterm net} {
     set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
+    set old [$iterm getNet]
+    set kept [list [$inst isDoNotTouch] [$old isDoNotTouch] [$net isDoNotTouch]]
     $inst setDoNotTouch 0
+    $old setDoNotTouch 0
+    $net setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
-    $inst setDoNotTouch $kept
+    lassign $kept inst_kept old_kept net_kept
+    $inst setDoNotTouch $inst_kept
+    $old setDoNotTouch $old_kept
+    $net setDoNotTouch $net_kept
 }
 
 # A cell of the given master put in front of a pin: the pin moves onto the
@@ -99,7 +105,10 @@ proc insert_before {iterm master name location} {
     set net [$iterm getNet]
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set out [odb::dbNet_create $block ${name}_net]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$cell findITerm A] connect $net
+    $net setDoNotTouch $kept
     [$cell findITerm X] connect $out
     move_iterm $iterm $out
     lassign $location x y
@@ -158,7 +167,8 @@ proc balance_scan_clock {report} {
         if {![string match sg13g2_mux2* $master] || $inst eq $reference} {
             continue
         }
-        if {[lsearch -exact {u_core.u_clk_rst.u_mux_pix.u_cell u_core.u_clk_rst.u_mux_spi.u_cell} [$inst getName]] < 0 \
+        if {[lsearch -exact {u_core.u_clk_rst.u_mux_pix.u_cell u_core.u_clk_rst.u_mux_spi.u_cell \
+                                 u_core.u_clk_rst.u_mux_dsc.u_cell} [$inst getName]] < 0 \
                 && ![string match clone_*_u_core_u_clk_rst_u_mux_*_u_cell [$inst getName]]} {
             continue
         }

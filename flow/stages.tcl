@@ -134,7 +134,6 @@ proc scene_clock_arrival {pin scene edge clock} {
 # early (min) at the fast one, macros included unless left out.
 proc clock_arrivals {clock edge dividers {macros 1}} {
     set found {}
-    set half [expr {[get_property [get_clocks $clock] period] / 2}]
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {[string map {\\ ""} [get_full_name $pin]] in $dividers} {
             continue
@@ -143,10 +142,6 @@ proc clock_arrivals {clock edge dividers {macros 1}} {
             continue
         }
         set rise [scene_clock_arrival $pin [expr {$edge eq "max" ? "slow" : "fast"}] $edge $clock]
-        # Registers on the inverted clock see its falling edge half a period on.
-        if {$rise > $half} {
-            set rise [expr {$rise - $half}]
-        }
         dict set found [get_full_name $pin] $rise
     }
     return $found

@@ -2,7 +2,7 @@
 # sim_checks.mk : scan shift and reset simulations of the routed netlist
 # ==============================================================================
 
-NETLIST_ROUTED ?= $(BUILD)/pnr/9_route.v
+NETLIST_ROUTED ?= $(BUILD)/pnr/10_eco.v
 SIM_CHECK_DIR  ?= $(BUILD)/checks
 PDK_ROOT       ?= /opt/pdk
 CUT_CHAIN      ?= 3

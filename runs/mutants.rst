@@ -86,3 +86,27 @@ previous-row blocking, the CORDIC zero length, the close-queue ready and a run
 encoder token kind without reset (tok_kind), which the table above omitted. The
 two control survivors are the first flag of a pushed item when the item queue
 has space and row_active stuck at 1.
+
+The run encoder's token kind without reset (tok_kind) changes nothing at the
+pins, so no test was added for it. The labeler reads tok_kind only in a cycle
+that takes a token, with tok_valid and tok_ready both high. The run encoder and
+the labeler share one core reset, which rst_n and CORE_RST both drive, and that
+reset clears tok_valid. tok_valid then rises only at a clock edge that also
+loads tok_kind, from the skid register or from the emitted token, and the gate
+of the token register is open at every such edge. A stale kind therefore lasts
+only while tok_valid is low, for any sequence of resets and pixels and from any
+start state.
+
+A k-induction proof of run_enc alone confirms this. It adds a copy of tok_kind
+without reset on the same gated clock and asserts that both are equal while
+tok_valid is high, from the first reset on, with every input free (rst_n
+asserted at any time, fifo_resync, the FIFO words and tok_ready). The proof
+passes at depth 8. The same check with a copy that takes a wrong kind for a run
+starting at an odd column fails in a short trace, so it is not vacuous. The
+sign-off's own proof over the whole chip stops undecided at its frame limit,
+which is why the mutant stays a survivor. The proof is not part of the
+project's checks.
+
+A mutant run on the same tree gave 25 of 30 over all modules and 18 of 20 in
+control logic, the figures of the table above, with the bench passing in 34 s
+of simulation.

@@ -93,10 +93,10 @@ reason = "the 10 pF board load is above the output pad's Liberty limit of 2.1 pF
 # bus resistance up to that strap is left out. Points written by
 # scripts/supply_points.py from the routed DEF.
 [power]
-sources.VDD = [["TopMetal2", 320.04, 1192.49], ["TopMetal2", 2854.58, 596.50], ["TopMetal2", 2854.58, 2386.49],
-               ["TopMetal2", 320.04, 2760.99], ["TopMetal2", 2854.58, 2760.99], ["TopMetal2", 320.04, 378.37]]
-sources.VSS = [["TopMetal2", 322.54, 2340.66], ["TopMetal2", 2852.08, 1146.65], ["TopMetal2", 2852.08, 2787.66],
-               ["TopMetal2", 322.54, 2787.66], ["TopMetal2", 2852.08, 2787.66], ["TopMetal2", 2852.08, 401.65]]
+sources.VDD = [["TopMetal2", 320.04, 1193.49], ["TopMetal2", 2855.56, 596.50], ["TopMetal2", 2855.56, 2388.49],
+               ["TopMetal2", 320.04, 2763.99], ["TopMetal2", 2855.56, 2763.99], ["TopMetal2", 320.04, 378.37]]
+sources.VSS = [["TopMetal2", 322.54, 2342.66], ["TopMetal2", 2853.06, 1147.65], ["TopMetal2", 2853.06, 2790.66],
+               ["TopMetal2", 322.54, 2790.66], ["TopMetal2", 2853.06, 2790.66], ["TopMetal2", 2853.06, 401.65]]
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -1,0 +1,76 @@
+.. ============================================================================
+.. signoff_modes.rst
+.. Test-mode timing, runs R2 to R4
+.. ============================================================================
+
+===================================
+Runs R2 to R4: Timing in Every Mode
+===================================
+
+1 Cause
+=======
+
+Run R1 repaired setup and hold in the functional mode alone. In the scan mode
+the tester drives the inputs at the scan clock's pin edge, while the core
+clock's tree reached its registers about 4 ns later, so every path from an
+input failed hold. The scan enable alone failed at 8,785 SCE pins::
+
+    slack  hold/scan/slow_1p08V_125C: -3.9312 ns, pix_data[5] to u_vectors.absorbed[44]/SCD; 8996 of 42648 endpoints
+    slack  removal/scan/slow_1p08V_125C: -3.0338 ns, rst_n to u_sync_fifo_rd.stage2/RESET_B
+    clocks port_skew/scan/slow_1p08V_125C/scan_clk: 2.4332 ns (at most 1.2)
+
+The pixel and SPI trees reached their registers 2 to 3 ns before the core
+clock's tree, which set the port skew.
+
+2 Fixes
+=======
+
+The clock-tree stage now loads the scan and BIST modes beside the functional
+one (flow/scan_timing.tcl), and every repair from there on keeps all three.
+
+* Delay cells at the scan inputs of the pixel, SPI and descriptor root
+  multiplexers bring each tree's mean arrival in the scan mode within 0.3 ns of
+  the core clock's.
+* The scan enable's tree, which setup repair in the functional mode had left 33
+  levels deep, is built again, and each tester input gets delay cells after its
+  pad. The falling-edge register of the descriptor port, with half a period,
+  takes scan_en ahead of them.
+* The functional hold margin (0.15 ns) and the scan shift margin (0.05 ns) are
+  kept apart as extra hold uncertainty during repair, since repair takes one
+  margin for all modes.
+* The tester holds rst_n high through shift and capture, so the scan mode puts it
+  under case analysis. Timing it had put delay cells on rst_n that broke its
+  functional bound (-0.43 ns in R3).
+* R2's sign-off then showed two misses: the scan port skew, now from the clock
+  divider's register, which the tree builder hangs next to the root, and 26
+  descriptor registers; and slew and load misses on 8 pins after routing. The
+  divider moves down the tree to within 0.6 ns of the registers' mean, the
+  descriptor multiplexer joins the scan balance, and an ECO stage (flow/eco.tcl)
+  repairs the routed database on its extraction.
+* The router's seven markers at the keep-out came from straps stopped 0.9 um short
+  of it, and the signal layer limit from the bond pads' pins on TopMetal2. Both
+  are fixed in the layout (strap guard, bond pad pin on Metal5).
+
+3 Results
+=========
+
+The following table gives the flow's own figures after extraction, and the
+whole sign-off of R2. Setup and hold are the worst over the named modes.
+
+=======================  =============  ==============  ============  ============
+Figure                   R1             R2              R3            R4 with ECO
+=======================  =============  ==============  ============  ============
+Setup, func and bist     +0.077 ns      +0.269 ns       -0.158 ns     +0.119 ns
+Hold, func and bist      -0.143 ns      +0.124 ns       +0.030 ns     +0.167 ns
+Setup, scan              not repaired   +10.16 ns       +10.76 ns     +10.84 ns
+Hold, scan               -3.93 ns       +0.057 ns       +0.007 ns     +0.087 ns
+Router markers           0              0               0             0
+Slew and load misses     not read       8 pins (R2      not read      0
+                                        sign-off)
+=======================  =============  ==============  ============  ============
+
+The whole sign-off of R2 passed slack in every mode and corner, routing, LVS,
+IR drop (0.28% of VDD at 68.4 mW from the workload) and the comparison with the
+RTL. It failed the scan port skew (2.08 ns), the electrical limits on 8 pins and
+one gate-level bench run, whose vectors were being regenerated in the working
+tree while the run read them. Its DRC deck was still running when R4 was built.

@@ -677,6 +677,33 @@ alone take about 13,400 cells, the moment generator's multipliers about 15,000
 and the feature unit about 16,600. The outline follows from the measured areas at
 RTL freeze.
 
+13.2 Outline at RTL Freeze
+--------------------------
+
+The outline is derived from the routed design of run R2 (runs/runs.rst), whose
+cell areas are given in the following table. Standard cells count without fill
+and decap, and include the clock trees, spare groups, hold buffers and antenna
+diodes.
+
+=================================  ==========  ==============
+Item                               Instances   Area (um2)
+=================================  ==========  ==============
+Standard cells                     89,120      1,635,119
+SRAM macros                        13          1,705,773
+Keep-out                           1           122,500
+=================================  ==========  ==============
+
+At 53% the cells and macros need 3,340,892 / 0.53 = 6,303,570 um2, and the core
+adds the keep-out, so it holds 6,426,070 um2. A square core is then 2,535 um on a
+side. The die adds 370.5 um on each side, as the present floorplan does, for the
+core ring, the IO cells, the bond pads, the margin and the seal ring. This gives a
+die of 3,276 x 3,276 um, or 10.73 mm2.
+
+The routed design of run R2 sits on the earlier outline, a core of 2,434.08 x
+2,434.32 um in a die of 3,175 x 3,176 um, at 57.6% utilization, because the
+floorplan sized the core from the synthesized cells before the clock trees, the
+scan-mode delay cells and the hold buffers were added.
+
 14 Timing Budget
 ================
 

@@ -200,12 +200,13 @@ ci-fault: $(STAGE_DIR)/5_place.odb
 	grep -q "lies in it" $(CI_DIR)/keepout_fault.log
 
 # ------------------------------------------------------------------------------
-# Picture for the README (needs ImageMagick's convert)
+# Pictures for the README (needs ImageMagick's convert)
 # ------------------------------------------------------------------------------
 .PHONY: doc-image
-doc-image: $(BUILD)/place.png
+doc-image: $(BUILD)/place.png $(BUILD)/route.png
 	@mkdir -p doc/images
 	convert $(BUILD)/place.png -resize 640x640 -colors 64 doc/images/placed.png
+	convert $(BUILD)/route.png -resize 640x640 -colors 64 doc/images/routed.png
 
 # ------------------------------------------------------------------------------
 # Back end and sign-off

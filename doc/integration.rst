@@ -46,9 +46,34 @@ The host captures dsc_data and dsc_valid on the rising edge of dsc_clk, with
 high, also while the port is idle. Board traces of dsc_clk and dsc_data should be
 matched, since the port leaves 1.695 ns for all skew between them.
 
-4 Hand-off Views
+4 Test Mode
+===========
+
+With test_mode high, scan_clk clocks every register and the reset synchronizers
+pass rst_n straight through. The tester holds rst_n high through shift and
+capture, and pulses it only while scan_clk is stopped. Eight chains run from
+pix_data[7:0] to dsc_data[7:0], as the following table gives for run R5.
+
+=====  ============  ===========  ==============
+Chain  Scan in       Scan out     Flip-flops
+=====  ============  ===========  ==============
+0-7    pix_data[i]   dsc_data[i]  1,696 or 1,697
+=====  ============  ===========  ==============
+
+Inputs change 0 to 10 ns after the rising edge of scan_clk at the pins, and outputs
+are sampled within 10 ns of it, at up to 25 MHz. dsc_clk carries the inverted
+scan clock in this mode. Chains 6 and 7 hold lockup latches, and chain 6 holds the
+descriptor port's falling-edge register.
+
+5 Hand-off Views
 ================
 
-The Makefile builds the netlist, the constraints by mode and the layout views
-from a clean checkout. The routed views (GDS, LEF, Liberty by corner, SPEF) come
-from the back-end stages, which are not complete yet; the README gives the status.
+The chip is one flat level, so its timing is read flat and no view of a lower
+level is needed. The Makefile builds every view from a clean checkout:
+``make gds`` gives the merged GDS (``build/flow/bfe_chip.gds``), the final DEF
+(``build/flow/pnr/final.def``), the routed netlist (``build/flow/pnr/10_eco.v``)
+and its extraction (``build/flow/pnr/10_eco.spef``, nominal, taken up and down
+by 12% for the slow and fast corners). The constraints by mode are
+``constraints/func.sdc``, ``scan.sdc`` and ``bist.sdc``. No LEF or Liberty view
+of the whole chip is built, since the chip is the top level. The README gives the
+sign-off status.

@@ -680,29 +680,29 @@ RTL freeze.
 13.2 Outline at RTL Freeze
 --------------------------
 
-The outline is derived from the routed design of run R2 (runs/runs.rst), whose
-cell areas are given in the following table. Standard cells count without fill
-and decap, and include the clock trees, spare groups, hold buffers and antenna
-diodes.
+The outline is derived from the routed design of run R5 (runs/runs.rst), whose
+areas are given in the following table. Standard cells count without fill and
+decap, and include the clock trees, spare groups, scan-mode delay cells, hold
+buffers and antenna diodes.
 
 =================================  ==========  ==============
 Item                               Instances   Area (um2)
 =================================  ==========  ==============
-Standard cells                     89,120      1,635,119
+Standard cells                     90,307      1,653,795
 SRAM macros                        13          1,705,773
 Keep-out                           1           122,500
 =================================  ==========  ==============
 
-At 53% the cells and macros need 3,340,892 / 0.53 = 6,303,570 um2, and the core
-adds the keep-out, so it holds 6,426,070 um2. A square core is then 2,535 um on a
+At 53% the cells and macros need 3,359,568 / 0.53 = 6,338,808 um2, and the core
+adds the keep-out, so it holds 6,461,308 um2. A square core is then 2,542 um on a
 side. The die adds 370.5 um on each side, as the present floorplan does, for the
 core ring, the IO cells, the bond pads, the margin and the seal ring. This gives a
-die of 3,276 x 3,276 um, or 10.73 mm2.
+die of 3,283 x 3,283 um, or 10.78 mm2.
 
-The routed design of run R2 sits on the earlier outline, a core of 2,434.08 x
-2,434.32 um in a die of 3,175 x 3,176 um, at 57.6% utilization, because the
-floorplan sized the core from the synthesized cells before the clock trees, the
-scan-mode delay cells and the hold buffers were added.
+The routed design of run R5 sits on the outline that the floorplan derives from
+the synthesized cells, a core of 2,435.04 x 2,438.10 um in a die of 3,176 x
+3,179 um, at 57.8% utilization, because the clock trees, the scan-mode delay
+cells and the hold buffers are added after the core is sized.
 
 14 Timing Budget
 ================

@@ -21,6 +21,10 @@ P1   af53436             placement  -0.552    -2.834    not run    n/a       n/a
 P2   af53436 + RTL       placement  -6.532    -8.203    not run    n/a       n/a  74,611  1,474,730     scan_paths.rst
 P3   d286ac3             placement  -0.396    -1.457    not run    n/a       n/a  74,611  1,474,730     scan_paths.rst
 R1   590a574 + back end  route      +0.077    0.000     -0.143     0         0    64,790  1,570,216     signoff_first.rst
+R2   4098e10             route      +0.269    0.000     +0.057     0         0    64,790  1,635,119     signoff_modes.rst
+R3   7ec50b4 + divider   route      -0.158    -0.283    +0.007     0         0    64,962  not recorded  signoff_modes.rst
+R4   53aec63             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     signoff_modes.rst
+R5   266ef5f             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     signoff_modes.rst
 ===  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -29,3 +33,10 @@ generator. R1 adds the clock gates, runs the back-end stages to a merged GDS and
 gives its slacks from the flow's own extraction (setup at the slow corner, hold at
 the fast one); its overflow and DRC columns are the router's counts after detailed
 routing. The whole sign-off of R1 is in signoff_first.rst.
+
+From R2 on, the hold column is the worst over the functional, BIST and scan modes
+at both corners, which is the scan mode's at the fast corner. R3 changed the
+constraints, which changed synthesis and gave a slightly larger outline. R4 adds
+the ECO stage, whose figures are after its own extraction. R5 is R4's layout
+rebuilt with a corrected clock report and the bond pad exits in the GDS, and is
+the run of the whole sign-off in signoff_modes.rst.

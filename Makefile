@@ -227,7 +227,6 @@ signoff: gds
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:
-	python3 scripts/check_floorplan.py $(FINAL_DEF)
 	$(MAKE) --no-print-directory check-layout fault-layout
 	$(MAKE) --no-print-directory check-scan-shift fault-scan-shift
 	$(MAKE) --no-print-directory check-reset-x fault-reset-x

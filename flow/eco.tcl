@@ -81,7 +81,17 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# Repairs leave nets under case analysis alone, but the sign-off judges the
+# slew on test_mode's net too, so the analysis is lifted in every mode for the
+# design repair and read back with the constraints.
+foreach mode {func bist scan} {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en rst_n}]
+}
+set_mode func
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+read_mode_constraints
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 set_hold_margins
 repair_timing -hold -hold_margin 0 -setup_margin $::env(SETUP_MARGIN)

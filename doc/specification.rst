@@ -725,7 +725,11 @@ arrival within 0.3 ns of the core clock's. Each tester input is then delayed aft
 its pad by as many delay cells as keep the functional setup from that pin 2 ns
 clear, and hold repair pads what is left at the endpoints. The one falling-edge
 register, dsc_if's dsc_ready sampler, has half a period and takes scan_en ahead of
-those delay cells. SPI
+those delay cells.
+
+The constraints set no slew limit on clock paths, so clock-pin slew is held only
+to the Liberty limits and to the sign-off's 150 ps at the typical corner, and the
+project runs no clock slew check of its own. SPI
 samples spi_mosi and launches spi_miso on the rising edge of spi_sclk, which leaves
 22 ns for spi_miso.
 

@@ -3,7 +3,11 @@
 # ==============================================================================
 
 source flow/common.tcl
-open_stage 2_macros
+
+# The constraints are not read here: the flip-flops are swapped under them,
+# which would drop every constraint that names their pins.
+read_db $::env(STAGE_DIR)/2_macros.odb
+read_libraries
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -34,6 +34,7 @@ DIVIDER_LEAD      := 0.60
 CONSTRAINTS_DIR    := constraints
 SCAN_DELAY_CELL    := sg13g2_dlygate4sd3_1
 SCAN_CLOCK_BUFFER  := sg13g2_buf_16
+SCAN_TRIM_CELLS    := sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4
 SCAN_DELAY_MOST    := 40
 SCAN_HOLD_MARGIN   := 0.05
 SPEC_HOLD_UNCERTAINTY := 0.05

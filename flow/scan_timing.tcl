@@ -191,6 +191,24 @@ proc balance_scan_clock {report} {
                 error "balance_scan_clock: [$inst getName] still [expr {$target_slow - $mean}] ns early"
             }
         }
+        # The last cell may overshoot by up to half its delay; a shorter one
+        # takes its place where that lands nearer the core clock's mean.
+        if {$added} {
+            $cell setDoNotTouch 0
+            foreach trim $::env(SCAN_TRIM_CELLS) {
+                set master [$cell getMaster]
+                $cell swapMaster [[ord::get_db] findMaster $trim]
+                estimate_parasitics -placement
+                set next [mean_arrival $pins scan_slow]
+                if {abs($next - $target_slow) < abs($mean - $target_slow)} {
+                    set mean $next
+                } else {
+                    $cell swapMaster $master
+                }
+            }
+            $cell setDoNotTouch 1
+            estimate_parasitics -placement
+        }
         set fast [mean_arrival $pins scan_fast]
         puts $report [format "%-44s %5d registers, %2d delay cells: mean %.3f to %.3f ns slow (%+.3f), %.3f ns fast (%+.3f)" \
                           [$inst getName] [llength $pins] $added $before $mean [expr {$mean - $target_slow}] \

@@ -1,10 +1,10 @@
 .. ============================================================================
 .. signoff_modes.rst
-.. Test-mode timing, runs R2 to R4
+.. Test-mode timing and the whole sign-off, runs R2 to R7
 .. ============================================================================
 
 ===================================
-Runs R2 to R4: Timing in Every Mode
+Runs R2 to R7: Timing in Every Mode
 ===================================
 
 1 Cause
@@ -74,3 +74,37 @@ IR drop (0.28% of VDD at 68.4 mW from the workload) and the comparison with the
 RTL. It failed the scan port skew (2.08 ns), the electrical limits on 8 pins and
 one gate-level bench run, whose vectors were being regenerated in the working
 tree while the run read them. Its DRC deck was still running when R4 was built.
+
+The DRC deck of R2 that had finished reported the kit's recommended bond pad
+exit rule on every pad::
+
+    102 Pad.fR_TM2   66 Pad.fR_M3   66 Pad.fR_M4   66 Pad.fR_M5   66 Pad.fR_TM1
+    6.9. Pad.fR_M3 : Min. recommended M3 exit length is 7.0 um
+
+The bond pad's metal ended 5.1 um past its pad window, at the end of the pad
+cell's pin strip. The GDS merge now runs each bond pad's stack 5 um further over
+the strip, 1 um clear of the pad cell's inner metal.
+
+4 Runs R5 and R6
+================
+
+R5 is R4's layout with the bond pad exits. Its whole sign-off passed every
+timing check, the port skew included, and failed the electrical check on four
+scan-out multiplexer select pins (2.60 ns against 2.51 at the slow corner). The
+select net is test_mode's, which repairs leave alone while it is under case
+analysis. The ECO stage now lifts the case analysis for its design repair, and
+R6 is the layout that this gives. R5's run was stopped before its decks
+finished.
+
+R6 went through the whole sign-off in the functional, scan and BIST modes, with
+its output in build/signoff_run. The verdict lines are in section 5.
+
+5 Run R7
+========
+
+In R6 the scan balance had left the pixel tree up to half a delay cell late, and
+six pixel registers stood 1.2002 ns from the scan mode's mean, against 1.2. The
+balance now swaps the last delay cell for a shorter one where that lands nearer,
+which brings every tree within 0.12 ns of the core clock's mean at the slow
+corner. On R7 the sign-off's clocks, slack and electrical checks pass; its
+whole run is in section 6.

@@ -226,7 +226,7 @@ signoff: gds
 	signoff run signoff/bfe_chip.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory own-checks
 
+# Every check runs, and the target fails if any of them did.
 own-checks:
-	$(MAKE) --no-print-directory check-layout fault-layout
-	$(MAKE) --no-print-directory check-scan-shift fault-scan-shift
-	$(MAKE) --no-print-directory check-reset-x fault-reset-x
+	$(MAKE) -k --no-print-directory check-layout fault-layout check-scan-shift fault-scan-shift \
+	    check-reset-x fault-reset-x

@@ -680,7 +680,7 @@ RTL freeze.
 13.2 Outline at RTL Freeze
 --------------------------
 
-The outline is derived from the routed design of run R5 (runs/runs.rst), whose
+The outline is derived from the routed design of run R7 (runs/runs.rst), whose
 areas are given in the following table. Standard cells count without fill and
 decap, and include the clock trees, spare groups, scan-mode delay cells, hold
 buffers and antenna diodes.
@@ -688,20 +688,20 @@ buffers and antenna diodes.
 =================================  ==========  ==============
 Item                               Instances   Area (um2)
 =================================  ==========  ==============
-Standard cells                     90,307      1,653,795
+Standard cells                     91,833      1,670,424
 SRAM macros                        13          1,705,773
 Keep-out                           1           122,500
 =================================  ==========  ==============
 
-At 53% the cells and macros need 3,359,568 / 0.53 = 6,338,808 um2, and the core
-adds the keep-out, so it holds 6,461,308 um2. A square core is then 2,542 um on a
+At 53% the cells and macros need 3,376,197 / 0.53 = 6,370,183 um2, and the core
+adds the keep-out, so it holds 6,492,683 um2. A square core is then 2,548 um on a
 side. The die adds 370.5 um on each side, as the present floorplan does, for the
 core ring, the IO cells, the bond pads, the margin and the seal ring. This gives a
-die of 3,283 x 3,283 um, or 10.78 mm2.
+die of 3,289 x 3,289 um, or 10.82 mm2.
 
-The routed design of run R5 sits on the outline that the floorplan derives from
+The routed design of run R7 sits on the outline that the floorplan derives from
 the synthesized cells, a core of 2,435.04 x 2,438.10 um in a die of 3,176 x
-3,179 um, at 57.8% utilization, because the clock trees, the scan-mode delay
+3,179 um, at 58.1% utilization, because the clock trees, the scan-mode delay
 cells and the hold buffers are added after the core is sized.
 
 14 Timing Budget

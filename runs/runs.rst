@@ -25,6 +25,8 @@ R2   4098e10             route      +0.269    0.000     +0.057     0         0  
 R3   7ec50b4 + divider   route      -0.158    -0.283    +0.007     0         0    64,962  not recorded  signoff_modes.rst
 R4   53aec63             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     signoff_modes.rst
 R5   266ef5f             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     signoff_modes.rst
+R6   311d0ce             ECO        +0.077    0.000     +0.087     0         0    64,962  1,653,791     signoff_modes.rst
+R7   2af6ecf             ECO        +0.059    0.000     +0.090     0         0    64,962  1,670,424     signoff_modes.rst
 ===  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -38,5 +40,6 @@ From R2 on, the hold column is the worst over the functional, BIST and scan mode
 at both corners, which is the scan mode's at the fast corner. R3 changed the
 constraints, which changed synthesis and gave a slightly larger outline. R4 adds
 the ECO stage, whose figures are after its own extraction. R5 is R4's layout
-rebuilt with a corrected clock report and the bond pad exits in the GDS, and is
-the run of the whole sign-off in signoff_modes.rst.
+rebuilt with a corrected clock report and the bond pad exits in the GDS. R6 adds
+the design repair on the test-mode nets and R7 the trimmed scan balance; both went
+through the whole sign-off (signoff_modes.rst).

@@ -29,11 +29,12 @@ def microns(value):
 # ------------------------------------------------------------------------------
 # Bond pad exits
 # ------------------------------------------------------------------------------
-# The bond pad's metal ends 2.1 um past its pad window, where the pad cell's
-# 3 um pin strip takes over, and the pad cell's own metal starts 4 um further
-# in. The kit recommends 7 um of metal past the window (Pad.fR), so each bond
-# pad's stack from Metal3 to TopMetal2 runs 5 um on into the pad cell, over the
-# pin strip, which stays 2 um clear of the cell's inner metal.
+# The kit recommends 7 um of metal past a bond pad's passivation opening
+# (Pad.fR). The bond pad's own metal ends at the opening, where the pad cell's
+# 3 um pin strip takes over, so each bond pad's stack from Metal3 to TopMetal2
+# runs 5 um on into the pad cell, over the pin strip. The pad cell's IOVSS
+# metal starts 6.1 um inside the cell, so the full 7 um needs the bond pads
+# moved out from the pad cells.
 EXIT = microns(5.0)
 die_box = top.bbox()
 exits = 0

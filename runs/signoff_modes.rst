@@ -106,5 +106,46 @@ In R6 the scan balance had left the pixel tree up to half a delay cell late, and
 six pixel registers stood 1.2002 ns from the scan mode's mean, against 1.2. The
 balance now swaps the last delay cell for a shorter one where that lands nearer,
 which brings every tree within 0.12 ns of the core clock's mean at the slow
-corner. On R7 the sign-off's clocks, slack and electrical checks pass; its
-whole run is in section 6.
+corner. On R7 the sign-off's clocks, slack and electrical checks pass.
+
+6 Whole Sign-off of R6 and R7
+=============================
+
+The following table gives the verdict of each check in the whole runs of R6
+(build/signoff_run) and R7 (build/signoff_r7), as the command printed them.
+
+=============  ================================  ================================
+Check          R6                                R7
+=============  ================================  ================================
+lock, design,  pass                              pass
+size, bench,
+structure
+placement,     pass                              pass
+grid, antenna
+equiv, rtl     pass (rtl: 293 of 43,946 points   pass
+               rest on 20,000 random cycles)
+crossings      pass                              pass
+coverage       pass                              pass
+electrical     pass, 22 of 22                    pass, 22 of 22
+slack          pass, 45 of 45                    pass, 45 of 45
+clocks         fail: scan port skew 1.2002 ns    pass; the one failed item is
+               against 1.2                       the pending row of R6's miss,
+                                                 which the run read at its start
+constrained,   pass                              pass
+sdc,
+exceptions
+power, ir      pass; 68.2 mW, drop 0.29% on VDD  pass; 68.5 mW, drop 0.30% on VDD
+               and 0.41% on VSS                  and 0.42% on VSS
+routing        pass                              pass
+gatesim        pass, 22 of 22                    pass, 22 of 22
+mutants        open: 25 of 30                    open: 25 of 30
+lvs            pass, 26 of 26                    pass, 26 of 26
+drc            see below                         see below
+=============  ================================  ================================
+
+R6's DRC decks reported the bond pad exit rule (Pad.fR) at each bond pad, as in
+R2, and nothing in the front-end, well, density and other extra decks that had
+finished. The exit now reaches 5 um past the passivation opening, 2 um short:
+the rule counts from the opening, and the pad cell's IOVSS metal starts 6.1 um
+inside the cell, so the bond pads must move out from the pad cells. This stands
+in signoff/pending.

@@ -140,12 +140,16 @@ routing        pass                              pass
 gatesim        pass, 22 of 22                    pass, 22 of 22
 mutants        open: 25 of 30                    open: 25 of 30
 lvs            pass, 26 of 26                    pass, 26 of 26
-drc            see below                         see below
+drc            Pad.fR at each bond pad; two      two decks not finished
+               decks not finished
 =============  ================================  ================================
 
-R6's DRC decks reported the bond pad exit rule (Pad.fR) at each bond pad, as in
-R2, and nothing in the front-end, well, density and other extra decks that had
-finished. The exit now reaches 5 um past the passivation opening, 2 um short:
+Neither run reached its verdict line. R6's run was killed, with the machine's
+memory full while both runs' decks ran side by side, during its last two DRC
+decks (extra0 and the tiled deck); R7's run was still in those two decks when this
+record was written. Of the decks that finished, R6's reported the bond pad exit
+rule (Pad.fR) at each bond pad, as in R2, and nothing in the front-end, well,
+density and the other extra decks. The exit now reaches 5 um past the passivation opening, 2 um short:
 the rule counts from the opening, and the pad cell's IOVSS metal starts 6.1 um
 inside the cell, so the bond pads must move out from the pad cells. This stands
 in signoff/pending.

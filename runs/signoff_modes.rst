@@ -140,14 +140,19 @@ routing        pass                              pass
 gatesim        pass, 22 of 22                    pass, 22 of 22
 mutants        open: 25 of 30                    open: 25 of 30
 lvs            pass, 26 of 26                    pass, 26 of 26
-drc            Pad.fR at each bond pad; two      two decks not finished
-               decks not finished
+drc            Pad.fR at each bond pad; two      Pad.fR at each bond pad, the
+               decks not finished                only rule that fails
 =============  ================================  ================================
 
-Neither run reached its verdict line. R6's run was killed, with the machine's
-memory full while both runs' decks ran side by side, during its last two DRC
-decks (extra0 and the tiled deck); R7's run was still in those two decks when this
-record was written. Of the decks that finished, R6's reported the bond pad exit
+R6's run was killed, with the machine's memory full while both runs' decks ran
+side by side, during its last two DRC decks. R7's run ended with::
+
+    SIGNOFF FAIL bfe_chip (not signed off): 27 passed; failed: drc, clocks, record; open: mutants
+
+Its DRC failed only the bond pad exit rule, 66 shapes on each of Metal3 to
+TopMetal1 and 102 on TopMetal2. Its clocks and record checks failed only on
+pending rows written for R6, which the run read at its start, and --record wrote
+runs/signoff.csv. Of the decks that finished, R6's reported the bond pad exit
 rule (Pad.fR) at each bond pad, as in R2, and nothing in the front-end, well,
 density and the other extra decks. The exit now reaches 5 um past the passivation opening, 2 um short:
 the rule counts from the opening, and the pad cell's IOVSS metal starts 6.1 um

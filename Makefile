@@ -219,6 +219,7 @@ SIGNOFF_JOBS ?= 12
 
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
+include flow/handoff.mk
 
 # The whole sign-off on the merged GDS, then the project's own checks of the
 # routed design, each of which must also fail on its bad input.

@@ -212,6 +212,7 @@ doc-image: $(BUILD)/place.png $(BUILD)/route.png
 # Back end and sign-off
 # ------------------------------------------------------------------------------
 include flow/backend.mk
+include flow/reports.mk
 
 .PHONY: signoff own-checks
 SIGNOFF_DIR := build/signoff_run

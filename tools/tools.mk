@@ -22,6 +22,11 @@ run_pnr      = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > 
 run_image    = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -exit -no_init -no_splash $(1) > $(2) 2>&1
 # gate-level simulation in FOLDER: $(call run_sim,FOLDER,FILE_LIST,TOP,LOG)
 run_sim      = (cd $(1) && timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim $(SIM_ARGS) -f $(2) --top $(3) > $(4) 2>&1)
+# the same with the delays of an SDF: $(call run_sim_sdf,FOLDER,FILE_LIST,TOP,LOG,SDF,SCOPE,min|max)
+run_sim_sdf  = (cd $(1) && timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim $(SIM_SDF_ARGS) -sdf $(7):$(6)=$(5) -f $(2) \
+                --top $(3) > $(4) 2>&1)
+# true when a timed run in FOLDER listed no violation: $(call sim_no_violation,FOLDER)
+sim_no_violation = test "$$(wc -l < $(1)/timing_checks.rpt)" -eq 1
 # equivalence: $(call run_equiv,FOLDER,LOG)
 run_equiv    = python3 tools/eqcheck_job.py $(1) && (cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(2) 2>&1)
 
@@ -42,3 +47,8 @@ CTS_TOOL_ARGS := -max_skew 0.15
 SIM_THREADS  ?= 2
 SIM_TIMEOUT  ?= 900
 SIM_ARGS     := -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) --seed 1
+
+# Timed runs keep the specify blocks for the SDF's delays and checks. A
+# violated check makes its register unknown, so the check that reads the
+# register fails; every violation is also listed in timing_checks.rpt.
+SIM_SDF_ARGS := +define+FUNCTIONAL -tchk_xgen -tchk_report timing_checks.rpt --threads $(SIM_THREADS) --seed 1

@@ -47,3 +47,39 @@ fault-layout:
 	$(call layout_fault,utilization,utilization,$(LAYOUT_FAULT_DIR)/utilization.def,,^utilization +6[0-9]\.[0-9]+ % .*FAIL$$)
 	@rm -f $(LAYOUT_FAULT_DIR)/*.def
 	@echo "fault-layout: every fault failed its check"
+
+# ------------------------------------------------------------------------------
+# Supply feed points and the path outside the grid
+# ------------------------------------------------------------------------------
+SUPPLY_DIR := $(LAYOUT_CHECK_DIR)/supply
+
+.PHONY: supply-points supply-resistance fault-supply-points
+
+# Writes the [power] sources of the sign-off configuration, one point per pad.
+supply-points:
+	python3 scripts/supply_points.py $(FINAL_DEF) --toml signoff/bfe_chip.toml
+
+# Needs the ir check's logs of the same layout in SIGNOFF_DIR.
+supply-resistance: $(GDS_DIR)/bondpad_70x70.gds
+	@mkdir -p $(SUPPLY_DIR)
+	@python3 scripts/supply_resistance.py $(FINAL_DEF) --signoff $(SIGNOFF_DIR) --bondpad-gds $< \
+	    > $(SUPPLY_DIR)/resistance.txt 2>&1; status=$$?; cat $(SUPPLY_DIR)/resistance.txt; exit $$status
+
+# A copy without one pad's strap must fail, naming that pad, which the routed
+# DEF itself does not. Other pads may still fail on a layout under work.
+fault-supply-points:
+	@mkdir -p $(SUPPLY_DIR)
+	@python3 tests/faults/unstrap_pad.py $(FINAL_DEF) $(SUPPLY_DIR)/unstrapped.def > $(SUPPLY_DIR)/unstrap.log 2>&1 \
+	    || { cat $(SUPPLY_DIR)/unstrap.log; exit 1; }
+	@pad=$$(sed -n 's/^unstrap_pad: removed the strap of \([^ ]*\) .*/\1/p' $(SUPPLY_DIR)/unstrap.log); \
+	python3 scripts/supply_points.py $(FINAL_DEF) > $(SUPPLY_DIR)/routed.log 2>&1; \
+	python3 scripts/supply_points.py $(SUPPLY_DIR)/unstrapped.def > $(SUPPLY_DIR)/unstrapped.log 2>&1; \
+	status=$$?; rm -f $(SUPPLY_DIR)/unstrapped.def; \
+	if [ -n "$$pad" ] && [ $$status -eq 1 ] \
+	    && grep -q "^supply_points: $$pad .* has no strap" $(SUPPLY_DIR)/unstrapped.log \
+	    && ! grep -q "^supply_points: $$pad " $(SUPPLY_DIR)/routed.log; then \
+	    echo "fault unstrapped_pad: supply points failed on $$pad as they must"; \
+	else \
+	    echo "fault unstrapped_pad: supply points did not fail on '$$pad' (exit $$status)"; \
+	    tail -8 $(SUPPLY_DIR)/unstrapped.log; exit 1; \
+	fi

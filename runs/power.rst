@@ -3,9 +3,9 @@
 .. Supply feed points, pad path resistance and the power figure
 .. ============================================================================
 
-=============================================
-Supply Feed Points, Pad Paths and Power (R7)
-=============================================
+==================================================
+Supply Feed Points, Pad Paths and Power (R7, R8)
+==================================================
 
 1 Feed Points
 =============
@@ -39,8 +39,7 @@ The script fails, naming the pad, when a pad has no strap, when two pads give
 the same point, or when a net does not have exactly 6 pads, and
 ``make supply-points`` then leaves ``signoff/bfe_chip.toml`` unchanged.
 Otherwise it writes the ``[power]`` sources there, in the order of the pad
-names.
-``make fault-supply-points`` removes the strap of one pad from a copy of the DEF
+names. ``make fault-supply-points`` removes the strap of one pad from a copy of the DEF
 (``tests/faults/unstrap_pad.py``) and requires the script to fail on that pad,
 which it does not on the routed DEF.
 
@@ -61,6 +60,29 @@ middle. u_pad_vss_2 and u_pad_vss_4 were both given (2853.06, 2790.66), so the
 VSS analysis had five distinct feed points. The fault target passed on R7's DEF
 with u_pad_vss_0's strap removed.
 
+R8 gives every north and south pad a strap of its own, and the script finds
+them. It still fails for the three west and east VDD pads, whose nearest straps
+the grid generator again placed 8 um beyond their spans (u_pad_vdd_0's span
+ends at 1217 um, its nearest strap starts at 1225.33 um). R8's feed points were
+therefore not written. The following table gives the nine that it finds.
+
+============  ====  =====  =========  ===================
+Pad           Net   Side   Layer      Point (um)
+============  ====  =====  =========  ===================
+u_pad_vdd_3   VDD   north  TopMetal2  (482.56, 2933.16)
+u_pad_vdd_4   VDD   north  TopMetal2  (2618.00, 2933.16)
+u_pad_vdd_5   VDD   south  TopMetal2  (1080.03, 355.44)
+u_pad_vss_0   VSS   west   TopMetal1  (340.56, 2430.66)
+u_pad_vss_1   VSS   east   TopMetal1  (2948.40, 1183.65)
+u_pad_vss_2   VSS   east   TopMetal1  (2948.40, 2897.66)
+u_pad_vss_3   VSS   north  TopMetal2  (1479.00, 2948.16)
+u_pad_vss_4   VSS   north  TopMetal2  (2919.00, 2948.16)
+u_pad_vss_5   VSS   south  TopMetal2  (2058.00, 340.44)
+============  ====  =====  =========  ===================
+
+The fault target passed on R8's DEF with u_pad_vdd_3's strap removed, and the
+script also named u_pad_vss_3 when that pad's strap was removed instead.
+
 2 Resistance Outside the Grid
 =============================
 
@@ -79,10 +101,11 @@ of the kit's technology LEF.
   pad, and the network is solved between the pad's pin at its outer edge, on the
   metals that the bond pad draws (Metal3 to TopMetal2), and the strap's landing
   on the bus.
-* Bus, for a pad without a strap of its own (R7 only). Metal3, Metal4, Metal5
-  and TopMetal1 of the bus are taken in parallel over the whole ring, with the
-  widths of the IO LEF's pins, 0.735 mohm per um for either net. The length is
-  measured along the ring at the TopMetal1 band's centre to the nearest strap.
+* Bus, for a pad without a strap of its own, which reaches the nearest strap
+  over the bus (option ``--along-bus``). Metal3, Metal4, Metal5 and TopMetal1
+  of the bus are taken in parallel over the whole ring, with the widths of the
+  IO LEF's pins, 0.735 mohm per um for either net. The length is measured along
+  the ring at the TopMetal1 band's centre.
 * Strap. The DEF's wires and via arrays, from the landing to the ring entry,
   are extracted the same way.
 
@@ -140,8 +163,8 @@ The VSS pad cell costs 0.57 to 0.61 ohm even where the strap lands on its own
 bus. It brings the bond pad to the bus on a Metal2 plate, and the bus climbs
 from Metal3 to TopMetal1 through about 90 Via3 cuts per pad width. The VDD pad
 joins its bond pad to the bus with a 70 um wide TopMetal2 plate (53 mohm), which
-a TopMetal2 strap meets directly. With a strap of its own at every pad, the VSS
-pad cells alone will still drop 5.5 to 5.8 mV at an equal share.
+a TopMetal2 strap meets directly. In R8, where every VSS pad has a strap of its
+own, the VSS pad cells alone still drop 5.3 to 5.9 mV at an equal share.
 
 The R7 figures come from::
 
@@ -151,9 +174,34 @@ The R7 figures come from::
 2.3 Run R8
 ----------
 
-R8's figures are to be taken with ``make supply-resistance`` once its sign-off
-has run the ir check with the feed points that ``make supply-points`` writes.
-They have not been taken.
+R8's sign-off has not run, since its feed points could not be written. The
+following table gives R8's path resistances in mohm, with the three west and
+east VDD pads fed over the bus as in R7, and the drop in mV at R7's current of
+9.51 mA a pad.
+
+==============  ===  ======  ====  ===  =====  =====  ====
+Pad             Net  Bus um  Cell  Bus  Strap  Total  Drop
+==============  ===  ======  ====  ===  =====  =====  ====
+u_pad_vdd_0     VDD  52      53    39   225    317    3.01
+u_pad_vdd_1     VDD  52      53    39   225    317    3.01
+u_pad_vdd_2     VDD  52      53    39   225    317    3.01
+u_pad_vdd_3     VDD  0       40    0    64     103    0.98
+u_pad_vdd_4     VDD  0       40    0    38     78     0.74
+u_pad_vdd_5     VDD  0       40    0    83     122    1.16
+u_pad_vss_0     VSS  0       579   0    148    726    6.91
+u_pad_vss_1     VSS  0       579   0    148    727    6.91
+u_pad_vss_2     VSS  0       619   0    148    767    7.30
+u_pad_vss_3     VSS  0       559   0    23     582    5.53
+u_pad_vss_4     VSS  0       625   0    23     648    6.17
+u_pad_vss_5     VSS  0       585   0    22     607    5.78
+==============  ===  ======  ====  ===  =====  =====  ====
+
+The own straps take the north and south VDD paths from 431 to 811 mohm in R7
+down to 78 to 122 mohm. The largest pad path drop falls from 7.72 to 3.01 mV on
+VDD and from 13.49 to 7.30 mV on VSS, where the pad cell now dominates. The
+totals need R8's own power and grid drop, which ``make supply-resistance`` gives
+once R8's ir check has run with the feed points that ``make supply-points``
+writes.
 
 3 The Power Figure
 ==================
@@ -262,12 +310,14 @@ what an average power figure needs.
 ===============
 
 The following were run on R7's layout and R7's sign-off reports
-(``build/r7``, ``build/signoff_r7``): ``supply_points.py`` (fails, 9 pads),
-``make fault-supply-points`` with FINAL_DEF set to R7's DEF (passes),
+(``build/r7``, ``build/signoff_r7``) and on R8's routed DEF (``build/r8``):
+``supply_points.py`` (fails, 9 pads on R7 and 3 on R8),
+``make fault-supply-points`` with FINAL_DEF set to each DEF (passes),
 ``supply_resistance.py`` with ``--along-bus``, and ``line_activity.py``. No
-sign-off check was run again.
+sign-off check was run.
 
-* R8's feed points, pad paths and IR figures are not taken yet.
+* R8's feed points and IR figures are not taken, and its pad path drops use
+  R7's current.
 * The resistance estimate is a report and judges nothing. It takes an equal
   current share per pad, counts squares rather than solving the field, and takes
   the bond pad as one node.

@@ -36,6 +36,7 @@ class FrameResult:
     dsc_stall_certain:    bool = False
     line_stats:           list = field(default_factory=list)
     bank_cycles:          list = field(default_factory=list)
+    line_closes:          list = field(default_factory=list)
     frame_end_closings:   int = 0
     frame_end_cycles:     int = 0
     kept_runs:            list = field(default_factory=list)
@@ -115,6 +116,7 @@ def process_frames(frames, threshold=DEFAULT_THRESH, ext_dirs=8, fault=None):
             kinds = [operation[0] for operation in events.operations]
             kinds += ["CLOSE"] * len(events.closes)
             result.bank_cycles.append(cycles.row_cycles(kinds))
+            result.line_closes.append(sorted(events.closes))
             result.line_stats.append(stats)
             result.kept_runs.append(events.kept_runs)
 

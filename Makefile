@@ -161,6 +161,7 @@ ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && : > $(CI_DIR)/results
 	@$(call CI_RECORD,model,$(MAKE) --no-print-directory ci-model)
 	@$(call CI_RECORD,vectors,$(MAKE) --no-print-directory ci-vectors)
+	@$(call CI_RECORD,proofs,$(MAKE) --no-print-directory proofs)
 	@$(call CI_RECORD,signoff,$(MAKE) --no-print-directory ci-signoff)
 	@$(call CI_RECORD,flow,$(MAKE) --no-print-directory ci-flow)
 	@$(call CI_RECORD,equivalence,$(MAKE) --no-print-directory equiv)
@@ -220,6 +221,7 @@ SIGNOFF_JOBS ?= 12
 
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
+include tests/proofs/proofs.mk
 include flow/handoff.mk
 
 # The whole sign-off on the merged GDS, then the project's own checks of the

@@ -292,9 +292,8 @@ carried, every label on a chain from a label in the row buffer stays allocated
 while that buffer is read.
 
 Closes are sent after every bank operation of the row has issued, and no token
-of the next row is taken until the row end is complete. line_cycles counts from
-the row's first token to the swap, leaving out cycles in which no token is
-offered and the labeler's pipeline is empty.
+of the next row is taken until the row end is complete. Section 12.1 gives how the
+cycles of a row are counted.
 
 At FRAME_END, after the last ROW_END, every label with seen_prev that is not linked
 is closed with the frame-end flag set, every linked label is freed, and keep,
@@ -634,9 +633,46 @@ runs that each join two blobs ends 533 cycles behind, blanking removes 174 of th
 and the next line's first 500 pixels, with merges at every second pixel, add 531
 more, for 890 cycles, or 619 pixels. The FIFO holds 64 x 16 = 1024 pixels.
 
-The design counts, for each line, the core cycles that the labeler and the bank
-spend on it, excluding cycles spent waiting for input, and keeps the largest count
-in LINE_CYCLES. The limit is 2012.
+12.1 Line Cycles
+----------------
+
+For each line the labeler counts the core cycles from the first token it takes to
+the swap, leaving out cycles in which no token is offered and its pipeline is
+empty. LINE_CYCLES holds the largest count since it was last written. The limit is
+2012.
+
+The count is held to the cycle model of the reference model. For each line the
+model gives the bank cycles B, in which every RUN, NEW and MERGE operation of the
+line and one CLOSE for each of its closes issue at the earliest edge that section
+7.2 allows, and the number of closes C. The model leaves out the labeler's own
+pace, the waits for pixels and the parent-table finds. It also books each close as
+a CLOSE of spacing 2, whereas the labeler hands a close to the close queue in one
+cycle and the bank reads the record later, for the feature unit. The labeler's
+share of B is therefore B - C. Its pipeline adds at least 6 cycles, for the token
+register, the overlap scan, the union stage and the operation queue ahead of the
+first issue and for the close scan before the swap, so every line counts at least
+B - C + 6. Waits for pixels while the pipeline holds work, previous runs that
+share a root and finds that the prefetch cannot hide add to this.
+
+Where none of these occurs, the count is exact, as the following table gives. The
+line must then start with the labeler's pipeline empty, and the feature unit must
+take no bank slot and leave room in the close queue.
+
+==================  ==========================================================
+Count               Line
+==================  ==========================================================
+6 + C + 2 G         No runs, with C closes in G groups of 32 labels
+B + 7               One run, which ends at the line's last pixel and lies over
+                    at most one previous run, and no close
+B + 9               One run, which ends at the line's last pixel and lies over
+                    n >= 2 previous runs of n roots, each found without a
+                    parent read, and no close
+At least B - C + 6  Any other line
+==================  ==========================================================
+
+The count does not depend on the label numbers other than through G, so a line
+that repeats an earlier line and its previous line with other labels takes the
+same count.
 
 13 Floorplan
 ============

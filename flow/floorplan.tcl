@@ -18,7 +18,7 @@ set tech  [ord::get_db_tech]
 set db    [ord::get_db]
 
 # ------------------------------------------------------------------------------
-# Core size from cell and macro area
+# Outline fixed at RTL freeze
 # ------------------------------------------------------------------------------
 set cell_area  0.0
 set macro_area 0.0
@@ -40,18 +40,15 @@ foreach lib [$db getLibs] {
         set site $found
     }
 }
-set site_w     [microns [$site getWidth]]
-set row_h      [microns [$site getHeight]]
-set keepout    $::env(KEEPOUT_SIZE)
-set util       $::env(CORE_UTILIZATION)
-set spare_area [expr {$cell_area * $::env(SPARE_SHARE)}]
-set decap_area [expr {$cell_area * $::env(DECAP_SHARE)}]
-set core_need  [expr {($cell_area + $spare_area + $macro_area) / $util + $keepout * $keepout}]
-
-set core_w [expr {sqrt($core_need / $::env(CORE_ASPECT))}]
-set core_h [expr {$core_w * $::env(CORE_ASPECT)}]
-set core_w [expr {ceil($core_w / $site_w) * $site_w}]
-set core_h [expr {ceil($core_h / $row_h) * $row_h}]
+set site_w  [microns [$site getWidth]]
+set row_h   [microns [$site getHeight]]
+set keepout $::env(KEEPOUT_SIZE)
+set die_w   $::env(DIE_SIZE)
+set die_h   $::env(DIE_SIZE)
+set core_w  [expr {round($::env(CORE_SIZE) / $site_w) * $site_w}]
+set core_h  [expr {round($::env(CORE_SIZE) / $row_h) * $row_h}]
+set core_x  [expr {round(($die_w - $core_w) / 2 / $site_w) * $site_w}]
+set core_y  [expr {round(($die_h - $core_h) / 2 / $row_h) * $row_h}]
 
 # ------------------------------------------------------------------------------
 # Die margin: seal ring, bond pad, IO cell and core ring
@@ -62,26 +59,28 @@ set io_h        [microns [$io_master getHeight]]
 set bond_h      [microns [$bond_master getHeight]]
 set ring_space  [expr {$::env(RING_PAD_GAP) + 2 * $::env(RING_WIDTH) + $::env(RING_SPACING) \
                        + $::env(RING_CORE_OFFSET)}]
-set margin      [expr {$::env(SEAL_MARGIN) + $bond_h + $io_h + $ring_space}]
+set margin      [expr {$::env(SEAL_MARGIN) + $bond_h + $::env(BONDPAD_GAP) + $io_h + $ring_space}]
+set least_margin [expr {min($core_x, $core_y, $die_w - $core_x - $core_w, $die_h - $core_y - $core_h)}]
+if {$least_margin < $margin} {
+    error "floorplan: margin [format %.2f $least_margin] um is below the [format %.1f $margin] um needed"
+}
 
-set core_x [expr {ceil($margin / $site_w) * $site_w}]
-set core_y [expr {ceil($margin / $row_h) * $row_h}]
-set die_w  [expr {ceil(2 * $core_x + $core_w)}]
-set die_h  [expr {ceil(2 * $core_y + $core_h)}]
-
+set spare_area [expr {$cell_area * $::env(SPARE_SHARE)}]
+set decap_area [expr {$cell_area * $::env(DECAP_SHARE)}]
+set free_area  [expr {$core_w * $core_h - $keepout * $keepout}]
 puts "floorplan: standard cells        [format %10.0f $cell_area] um2"
 puts "floorplan: spare groups ([expr {$::env(SPARE_SHARE) * 100}]%)     [format %10.0f $spare_area] um2"
 puts "floorplan: macros                [format %10.0f $macro_area] um2"
 puts "floorplan: keep-out              [format %10.0f [expr {$keepout * $keepout}]] um2"
-puts "floorplan: core = (cells + spares + macros) / $util + keep-out = [format %.0f $core_need] um2"
-puts "floorplan: core [format %.2f $core_w] x [format %.2f $core_h] um"
-puts "floorplan: margin = seal $::env(SEAL_MARGIN) + bond pad $bond_h + IO cell $io_h\
-      + ring ([format %.1f $ring_space]: gap $::env(RING_PAD_GAP), 2 x $::env(RING_WIDTH),\
-      spacing $::env(RING_SPACING), offset $::env(RING_CORE_OFFSET)) = [format %.1f $margin] um"
-puts "floorplan: die [format %.0f $die_w] x [format %.0f $die_h] um"
-puts "floorplan: density with decap ([expr {$::env(DECAP_SHARE) * 100}]%) =\
-      [format %.3f [expr {($cell_area + $spare_area + $decap_area + $macro_area) \
-                          / ($core_w * $core_h - $keepout * $keepout)}]]"
+puts "floorplan: core [format %.2f $core_w] x [format %.2f $core_h] um at\
+      ([format %.2f $core_x], [format %.2f $core_y]), die $die_w x $die_h um"
+puts "floorplan: margin = seal $::env(SEAL_MARGIN) + bond pad $bond_h + gap $::env(BONDPAD_GAP)\
+      + IO cell $io_h + ring ([format %.1f $ring_space]: gap $::env(RING_PAD_GAP), 2 x $::env(RING_WIDTH),\
+      spacing $::env(RING_SPACING), offset $::env(RING_CORE_OFFSET)) = [format %.1f $margin] um,\
+      least [format %.2f $least_margin] um"
+puts "floorplan: synthesized cells and macros fill [format %.1f [expr {100 * ($cell_area + $macro_area) / $free_area}]]%\
+      of the core less the keep-out, [format %.1f [expr {100 * ($cell_area + $spare_area + $decap_area \
+      + $macro_area) / $free_area}]]% with spares and decap"
 
 initialize_floorplan -site $::env(SITE) \
     -die_area  [list 0 0 $die_w $die_h] \
@@ -170,7 +169,7 @@ add_global_connection -net VSS   -pin_pattern {^vss$}   -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
-set io_offset [expr {$::env(SEAL_MARGIN) + $bond_h}]
+set io_offset [expr {$::env(SEAL_MARGIN) + $bond_h + $::env(BONDPAD_GAP)}]
 set corner_w  [microns [[$db findMaster sg13g2_Corner] getWidth]]
 set pad_w     [microns [$io_master getWidth]]
 make_fake_io_site -name IOLibSite -width 1 -height $io_h
@@ -220,6 +219,94 @@ foreach row {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
 connect_by_abutment
 place_bondpad -bond $::env(BONDPAD_CELL) -offset [list [expr {($pad_w - $bond_h) / 2}] [expr {-$bond_h}]] \
     $pad_names
+
+# The bond pads stand off the pad cells, so that their metal exit can reach the
+# kit's recommended 7 um without meeting the pad cell's IOVSS metal. Each is
+# placed against its pad cell first, which joins it to the pad's net and puts
+# the port's pin on it, and then moved out with that pin.
+set gap   [dbu $::env(BONDPAD_GAP)]
+set moves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(BONDPAD_CELL)} {
+        continue
+    }
+    set pad_cell [$block findInst [regsub {^IO_BOND_} [$inst getName] {}]]
+    if {$pad_cell eq "NULL"} {
+        error "floorplan: no pad cell for [$inst getName]"
+    }
+    set bond [$inst getBBox]
+    set cell [$pad_cell getBBox]
+    set dx [expr {([$bond xMin] + [$bond xMax] - [$cell xMin] - [$cell xMax]) / 2}]
+    set dy [expr {([$bond yMin] + [$bond yMax] - [$cell yMin] - [$cell yMax]) / 2}]
+    if {abs($dx) > abs($dy)} {
+        set move [list [expr {$dx > 0 ? $gap : -$gap}] 0]
+    } else {
+        set move [list 0 [expr {$dy > 0 ? $gap : -$gap}]]
+    }
+    lappend moves [list [$bond xMin] [$bond yMin] [$bond xMax] [$bond yMax] {*}$move]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + [lindex $move 0]}] [expr {$y + [lindex $move 1]}]
+    $inst setPlacementStatus FIRM
+
+    # Exit strap from the bond pad across the gap and over the pad cell's
+    # 3 um pin strip, on every layer of the bond pad's stack, which gives 8 um
+    # of metal past the opening and keeps 5.5 um from the cell's IOVSS
+    # TopMetal2. The pad net turns special, so that the router leaves it to
+    # these shapes.
+    set bond [$inst getBBox]
+    set reach [expr {$gap + [dbu 3.0]}]
+    lassign $move mx my
+    if {$mx > 0} {
+        set strap [list [expr {[$bond xMin] - $reach}] [$bond yMin] [$bond xMin] [$bond yMax]]
+    } elseif {$mx < 0} {
+        set strap [list [$bond xMax] [$bond yMin] [expr {[$bond xMax] + $reach}] [$bond yMax]]
+    } elseif {$my > 0} {
+        set strap [list [$bond xMin] [expr {[$bond yMin] - $reach}] [$bond xMax] [$bond yMin]]
+    } else {
+        set strap [list [$bond xMin] [$bond yMax] [$bond xMax] [expr {[$bond yMax] + $reach}]]
+    }
+    set net [[$inst findITerm pad] getNet]
+    if {$net eq "NULL"} {
+        error "floorplan: [$inst getName] is on no net"
+    }
+    $net setSpecial
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach layer {Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+        odb::dbSBox_create $swire [$tech findLayer $layer] {*}$strap STRIPE
+    }
+}
+set moved_pins 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lassign [lindex $boxes 0] layer x1 y1 x2 y2
+        set move ""
+        foreach entry $moves {
+            lassign $entry bx1 by1 bx2 by2 mx my
+            if {$x1 >= $bx1 && $x2 <= $bx2 && $y1 >= $by1 && $y2 <= $by2} {
+                set move [list $mx $my]
+            }
+        }
+        if {$move eq ""} {
+            continue
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            lassign $box layer x1 y1 x2 y2
+            odb::dbBox_create $bpin $layer [expr {$x1 + [lindex $move 0]}] [expr {$y1 + [lindex $move 1]}] \
+                [expr {$x2 + [lindex $move 0]}] [expr {$y2 + [lindex $move 1]}]
+        }
+        $bpin setPlacementStatus $status
+        incr moved_pins
+    }
+}
+puts "floorplan: [llength $moves] bond pads and $moved_pins port pins moved $::env(BONDPAD_GAP) um out"
 remove_io_rows
 global_connect
 

@@ -26,34 +26,6 @@ def microns(value):
     return int(round(value / chip.dbu))
 
 
-# ------------------------------------------------------------------------------
-# Bond pad exits
-# ------------------------------------------------------------------------------
-# The kit recommends 7 um of metal past a bond pad's passivation opening
-# (Pad.fR). The bond pad's own metal ends at the opening, where the pad cell's
-# 3 um pin strip takes over, so each bond pad's stack from Metal3 to TopMetal2
-# runs 5 um on into the pad cell, over the pin strip. The pad cell's IOVSS
-# metal starts 6.1 um inside the cell, so the full 7 um needs the bond pads
-# moved out from the pad cells.
-EXIT = microns(5.0)
-die_box = top.bbox()
-exits = 0
-for instance in top.each_inst():
-    if not instance.cell.name.startswith("bondpad"):
-        continue
-    box = instance.bbox()
-    gaps = {"west": box.left - die_box.left, "east": die_box.right - box.right,
-            "south": box.bottom - die_box.bottom, "north": die_box.top - box.top}
-    outer = min(gaps, key=gaps.get)
-    exit_box = {"west": db.Box(box.right, box.bottom, box.right + EXIT, box.top),
-                "east": db.Box(box.left - EXIT, box.bottom, box.left, box.top),
-                "south": db.Box(box.left, box.top, box.right, box.top + EXIT),
-                "north": db.Box(box.left, box.bottom - EXIT, box.right, box.bottom)}[outer]
-    for number in (30, 50, 67, 126, 134):
-        top.shapes(layer(number)).insert(exit_box)
-    exits += 1
-print(f"merge: {exits} bond pad exits")
-
 # The fill stays clear of the seal ring by a few microns.
 inside = db.Region(top.begin_shapes_rec(layer(39))).merged().holes().sized(-microns(3.0))
 if inside.is_empty():

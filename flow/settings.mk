@@ -44,13 +44,15 @@ CLOCK_GATE_MIN_BITS := 8
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
+CORE_SIZE         := 2548
+DIE_SIZE          := 3289
 CORE_UTILIZATION  := 0.53
-CORE_ASPECT       := 1.0
 SPARE_SHARE       := 0.02
 DECAP_SHARE       := 0.10
 KEEPOUT_SIZE      := 350
-SEAL_MARGIN       := 70
+SEAL_MARGIN       := 65
 BONDPAD_CELL      := bondpad_70x70
+BONDPAD_GAP       := 5
 IO_FILLERS        := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
                      sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 RING_PAD_GAP      := 15

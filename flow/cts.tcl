@@ -205,6 +205,90 @@ lassign $nearest distance leaf inst
 [$forward findITerm A] connect $leaf
 puts "cts: forwarded clock taken from [$leaf getName], the leaf of [$inst getName]"
 
+# ------------------------------------------------------------------------------
+# Scan chains in leaf order
+# ------------------------------------------------------------------------------
+# Chains were stitched by location before the tree existed, so neighbours on a
+# chain often hang on different leaves, and each such shift path needs hold
+# cells for the skew between them. Within each run of flops joined Q to SCD,
+# the flops between the first and the last are put in order of their leaf,
+# so that a shift path crosses leaves only where a leaf's flops end. The ends
+# of every run stay, and so do the lockup latches, the buffers and the flops
+# not clocked straight from a tree buffer or a clock gate, such as the
+# falling-edge register, since their place in a chain sets its timing.
+set scan_next [dict create]
+set scan_prev [dict create]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set driver [driver_of [[$inst findITerm SCD] getNet]]
+    if {$driver ne "NULL" && [string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]] \
+            && [[$driver getMTerm] getName] eq "Q"} {
+        dict set scan_next [$driver getInst] $inst
+        dict set scan_prev $inst [$driver getInst]
+    }
+}
+proc leaf_of {inst} {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|slgcp)} [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [[$inst findITerm CLK] getNet]
+}
+set runs 0
+set crossings_before 0
+set crossings_after 0
+dict for {inst next} $scan_next {
+    # A run starts at a flop on a leaf whose chain neighbour before it is not,
+    # and goes on while the flops hang on leaves.
+    if {[leaf_of $inst] eq "" || ([dict exists $scan_prev $inst] && [leaf_of [dict get $scan_prev $inst]] ne "")} {
+        continue
+    }
+    set run [list $inst]
+    while {[dict exists $scan_next [lindex $run end]] && [leaf_of [dict get $scan_next [lindex $run end]]] ne ""} {
+        lappend run [dict get $scan_next [lindex $run end]]
+    }
+    if {[llength $run] < 4} {
+        continue
+    }
+    set first [lindex $run 0]
+    set last  [lindex $run end]
+    set middle [lrange $run 1 end-1]
+    set rank [dict create [leaf_of $first] -1]
+    set keyed {}
+    foreach member $middle {
+        set leaf [leaf_of $member]
+        if {![dict exists $rank $leaf]} {
+            dict set rank $leaf [dict size $rank]
+        }
+    }
+    dict set rank [leaf_of $last] [dict size $rank]
+    set index 0
+    foreach member $middle {
+        lappend keyed [list [dict get $rank [leaf_of $member]] [incr index] $member]
+    }
+    set order [list $first]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend order [lindex $entry 2]
+    }
+    lappend order $last
+    for {set position 1} {$position < [llength $run]} {incr position} {
+        if {[leaf_of [lindex $run $position]] ne [leaf_of [lindex $run [expr {$position - 1}]]]} {
+            incr crossings_before
+        }
+        if {[leaf_of [lindex $order $position]] ne [leaf_of [lindex $order [expr {$position - 1}]]]} {
+            incr crossings_after
+        }
+        set scan_in [[lindex $order $position] findITerm SCD]
+        $scan_in disconnect
+        $scan_in connect [[[lindex $order [expr {$position - 1}]] findITerm Q] getNet]
+    }
+    incr runs
+}
+puts "cts: scan chains in leaf order, $runs runs, leaf crossings $crossings_before before and\
+      $crossings_after after"
+
 read_built_constraints
 estimate_parasitics -placement
 report_slack "cts: tree"

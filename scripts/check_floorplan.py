@@ -14,16 +14,12 @@ from collections import defaultdict
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-# The outline is sized at the target from the standard cells, with the scan
-# flip-flops at their own area (64 um2 in place of 49), the spare groups and
-# the macros. The placed design then adds lockup latches, tie cells and repair
-# buffers, up to 5% of the standard-cell area. Standard cells are under half
-# of the occupied area, so this raises utilization by under 1.5 points, and
-# 3 points leave room for hold buffers. Rounding the outline to whole sites
-# and rows lowers it by under 0.1 point, and 1 point below the target allows
-# for logic that placement sweeps away.
-UTIL_BELOW = 1.0
-UTIL_ABOVE = 3.0
+# The outline was fixed at RTL freeze so that the routed design's cells and
+# macros fill the target. The placed design comes before the spare groups,
+# the clock trees and the hold buffers, which add 3 to 5 points, so it is
+# held between 6 points below the target and 1 point above.
+UTIL_BELOW = 6.0
+UTIL_ABOVE = 1.0
 
 SIGNAL_EDGES = {
     "west":  ["pix_clk", "pix_data[*]", "pix_lval", "pix_fval"],

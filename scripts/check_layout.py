@@ -19,14 +19,14 @@ from check_floorplan import ORIENT, core_of, read_lef, setting  # noqa: E402
 # ------------------------------------------------------------------------------
 # Limits
 # ------------------------------------------------------------------------------
-# The placed design is held to 1 point below the target and 3 above. After
-# placement the flow adds the spare groups (0.7 point), the clock trees (1.4
-# points) and hold and repair buffers (1.1 points), which took the reference
-# layout from 53.41% placed to 56.59% routed. The routed window keeps 1 point
-# below and takes 5 above, which holds that growth on a placed design up to
-# 1.8 points above the target. A design above 58% fails.
-UTIL_BELOW = 1.0
-UTIL_ABOVE = 5.0
+# The outline was fixed at RTL freeze from the cells of the routed run R7, so
+# that cells and macros then filled 53%. Cells added or removed after the
+# freeze move the figure: run R7 held about 10,000 hold buffers, and the
+# chains in leaf order, the earlier SRAM clocks and the smaller hold margin
+# take about half of them out again. The window of 3 points on either side
+# holds a change of about 190,000 um2 of cells, 11% of their area.
+UTIL_BELOW = 3.0
+UTIL_ABOVE = 3.0
 
 # Rule TM2.bR of the kit. A pair is held to it when at least one of the two
 # lines is wider than the limit.

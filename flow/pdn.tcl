@@ -121,12 +121,17 @@ foreach net_name {VDD VSS} {
     }
 }
 
-# Vias of the grid at the ring stay; a new via keeps its cut spacing from them.
+# The grid's TopMetal1 to TopMetal2 vias stay; a new via keeps its cut
+# spacing from them.
 set grid_vias {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia]} {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            if {[[$via getTopLayer] getName] eq "TopMetal2"} {
                 lappend grid_vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }

@@ -88,15 +88,14 @@ reason = "the 10 pF board load is above the output pad's Liberty limit of 2.1 pF
 # ------------------------------------------------------------------------------
 # Supply
 # ------------------------------------------------------------------------------
-# The pad ring's supply bus joins the core ring over straps on the west and east
-# sides, so each core supply pad feeds the ring at the strap nearest to it; the
-# bus resistance up to that strap is left out. Points written by
-# scripts/supply_points.py from the routed DEF.
+# Each core supply pad feeds the core ring where its own strap enters it, one
+# point per pad in the order of the pad names. Written by
+# scripts/supply_points.py from the routed DEF; do not edit by hand.
 [power]
-sources.VDD = [["TopMetal2", 320.04, 1193.49], ["TopMetal2", 2855.56, 596.50], ["TopMetal2", 2855.56, 2388.49],
-               ["TopMetal2", 320.04, 2763.99], ["TopMetal2", 2855.56, 2763.99], ["TopMetal2", 320.04, 378.37]]
-sources.VSS = [["TopMetal2", 322.54, 2342.66], ["TopMetal2", 2853.06, 1147.65], ["TopMetal2", 2853.06, 2790.66],
-               ["TopMetal2", 322.54, 2790.66], ["TopMetal2", 2853.06, 2790.66], ["TopMetal2", 2853.06, 401.65]]
+sources.VDD = [["TopMetal1", 355.56, 1191.22], ["TopMetal1", 2933.40, 572.75], ["TopMetal1", 2933.40, 2439.72],
+               ["TopMetal2", 482.56, 2933.16], ["TopMetal2", 2618.00, 2933.16], ["TopMetal2", 1080.03, 355.44]]
+sources.VSS = [["TopMetal1", 340.56, 2430.66], ["TopMetal1", 2948.40, 1183.65], ["TopMetal1", 2948.40, 2897.66],
+               ["TopMetal2", 1479.00, 2948.16], ["TopMetal2", 2919.00, 2948.16], ["TopMetal2", 2058.00, 340.44]]
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -201,13 +201,16 @@ ci-fault: $(STAGE_DIR)/5_place.odb
 	grep -q "lies in it" $(CI_DIR)/keepout_fault.log
 
 # ------------------------------------------------------------------------------
-# Pictures for the README (needs ImageMagick's convert)
+# Pictures for the README and the specification (needs ImageMagick's convert)
 # ------------------------------------------------------------------------------
 .PHONY: doc-image
-doc-image: $(BUILD)/place.png $(BUILD)/route.png
+doc-image: $(BUILD)/place.png $(BUILD)/route.png $(STAGE_DIR)/5_place.odb scripts/unit_picture.py
 	@mkdir -p doc/images
 	convert $(BUILD)/place.png -resize 640x640 -colors 64 doc/images/placed.png
 	convert $(BUILD)/route.png -resize 640x640 -colors 64 doc/images/routed.png
+	$(PYTHON_EXE) scripts/unit_picture.py $(STAGE_DIR)/5_place.def $(BUILD)/units.png --lef $(CELL_LEFS) \
+	    > $(BUILD)/units.log
+	convert $(BUILD)/units.png -resize 640x640 -colors 64 doc/images/units.png
 
 # ------------------------------------------------------------------------------
 # Back end and sign-off
@@ -232,5 +235,6 @@ signoff: gds
 
 # Every check runs, and the target fails if any of them did.
 own-checks:
-	$(MAKE) -k --no-print-directory check-layout fault-layout check-scan-shift fault-scan-shift \
-	    check-reset-x fault-reset-x
+	$(MAKE) -k --no-print-directory check-layout fault-layout fault-supply-points check-scan-shift \
+	    fault-scan-shift check-scan-chains check-scan-capture fault-scan-capture check-scan-timed \
+	    check-reset-x fault-reset-x check-bist-gate fault-bist-gate

@@ -81,6 +81,7 @@ puts "added_cells: $synth_cells cells in $netlist"
 # placement come from the timing-driven global placement.
 set pad_ring [concat $::env(BONDPAD_CELL) sg13g2_Corner $::env(IO_FILLERS)]
 set origin [dict create]
+set taken_out {}
 set stage_rows {}
 foreach stage $stages {
     set cells [read_components $::env(STAGE_DIR)/$stage.def]
@@ -119,6 +120,7 @@ foreach stage $stages {
                 incr removed_synth
             } else {
                 incr removed_added
+                lappend taken_out [list $name $master [dict get $origin $name] $stage]
             }
         }
     }
@@ -141,15 +143,40 @@ foreach stage $stages {
         foreach {line count} $counts {
             incr inserted $count
         }
-        set first [tcl::mathfunc::min {*}$numbers]
-        set last [expr {$first + $inserted - 1}]
-        set design_range($stage) [list $first $last]
+        # A later repair of the stage can take out the design repair's lowest
+        # buffers, so its block may start below the lowest number left. The
+        # block holds that number and none of another repair, tie copies
+        # included, and reaches as high as those allow.
+        set lowest [tcl::mathfunc::min {*}$numbers]
+        set first [expr {$lowest - $inserted + 1}]
+        set highest_start $lowest
         foreach name $added {
             lassign [numbered $name] stem number
-            if {$stem ne "" && $stem ni $design_stems && $number >= $first && $number <= $last} {
-                error "added_cells: $name lies among the design repair's numbers $first to $last of $stage"
+            if {$stem in $design_stems} {
+                continue
+            }
+            # Tie copies end in the running number
+            if {$stem eq ""} {
+                if {![string match sg13g2_tie* [dict get $cells $name]] || [regexp {^(spare_|scan_tie_)} $name]
+                    || ![regexp {_(\d+)$} $name -> number]} {
+                    continue
+                }
+            }
+            if {$number < $lowest} {
+                set first [expr {max($first, $number + 1)}]
+            } elseif {$number - $inserted < $highest_start} {
+                set highest_start [expr {$number - $inserted}]
+                set intruder $name
             }
         }
+        if {$highest_start < $first} {
+            error "added_cells: $intruder lies among the design repair's numbers $lowest to\
+                   [expr {$lowest + $inserted - 1}] of $stage"
+        }
+        set last [expr {$highest_start + $inserted - 1}]
+        set design_range($stage) [list $first $last]
+        puts "added_cells: $stage design repair of $inserted buffers within numbers $first to $last,\
+              lowest left $lowest"
     }
     lappend stage_rows [list $stage [llength $added] $removed_synth $removed_added $resized]
     puts "added_cells: $stage [llength $added] added, [expr {$removed_synth + $removed_added}] removed,\
@@ -434,6 +461,9 @@ proc cell_kind {name master stage} {
     if {$name eq "scan_clk_root"} {
         return [list "scan clock" "root buffer"]
     }
+    if {[regexp {^scan_clk_root_\d+$} $name]} {
+        return [list "scan clock" "root branches"]
+    }
     if {[regexp {^scan_hold_(.+)_\d+$} $name]} {
         return [list "tester inputs" "delay cells"]
     }
@@ -524,6 +554,21 @@ dict for {name master} $final_cells {
     if {$group ne "fill"} {
         puts $csv [join [list $name $master $stage $group $kind [format %.2f $area]] ,]
     }
+}
+
+# Added cells that a later stage took out, by the kind they were added as
+set removed_rows [dict create]
+foreach entry $taken_out {
+    lassign $entry name master stage removed_at
+    lassign [cell_kind $name $master $stage] group kind
+    if {$group eq "other"} {
+        lappend unclassified $name
+        continue
+    }
+    if {$group eq "hold"} {
+        set kind "all paths"
+    }
+    tally removed_rows [list $group $kind $stage $removed_at] [master_area $master]
 }
 if {[llength $unclassified]} {
     error "added_cells: no known kind for [llength $unclassified] cells, such as [lrange $unclassified 0 4]"
@@ -898,6 +943,20 @@ foreach row $stage_rows {
 puts $report "Cells added, taken out and changed in master by each stage, fill and decap included:"
 puts $report ""
 rst_table $report {Stage Added {Synthesis cells out} {Added cells out} {Master changed} {Change (um2)}} $rows
+
+# Added cells taken out again
+set rows {}
+set keys [lmap key [dict keys $removed_rows] {
+    concat $key [lsearch $order [lindex $key 0]] [lsearch $stages [lindex $key 2]] [lsearch $stages [lindex $key 3]]
+}]
+foreach key [lsort -integer -index 4 [lsort -integer -index 6 [lsort -integer -index 5 [lsort -index 1 $keys]]]] {
+    lassign $key group kind stage removed_at
+    lassign [dict get $removed_rows [lrange $key 0 3]] count area
+    lappend rows [list $group $kind [stage_label $stage] [stage_label $removed_at] [thousands $count] [thousands $area]]
+}
+puts $report "Added cells that a later stage took out, by the kind and stage that added them, fill and decap included:"
+puts $report ""
+rst_table $report {Group Kind Added {Taken out} Cells {Area (um2)}} $rows
 
 # ------------------------------------------------------------------------------
 # Causes of the two largest hold classes

@@ -1,11 +1,11 @@
 .. ============================================================================
 .. added_cells.rst
-.. Cells added after synthesis in run R7
+.. Cells added after synthesis in runs R7 and R10
 .. ============================================================================
 
-======================================
-Run R7: Cells Added After Synthesis
-======================================
+==============================================
+Runs R7 and R10: Cells Added After Synthesis
+==============================================
 
 1 Result
 ========
@@ -42,6 +42,10 @@ Lockup latches       3          87
 Total           31,730     363,217
 ==============  ======  ==========
 
+Run R10, built with the frozen outline, scan chains in leaf order, SRAM clocks
+0.6 ns ahead and a hold margin of 0.05 ns in every mode, adds 24,962 cells of
+287,116 um2, of which 4,841 are hold buffers. Section 7 compares it with R7.
+
 2 Method
 ========
 
@@ -64,7 +68,13 @@ the repairs' own names. The repairs number their buffers in one running count
 across the stages, so within a stage the design repair holds the lowest
 numbers, as many as the stage's log counts for it, and the setup repair the
 rest. Numbers below the design repair at placement belong to the
-timing-driven global placement. A clock-tree buffer takes the clock whose
+timing-driven global placement. A later repair of the same stage can take out
+the design repair's lowest buffers, so the block of numbers may start below
+the lowest one left. The block is therefore placed as high as the numbers of
+the other repairs and of the repairs' tie copies allow. In R10's placement, for
+example, the tie copies hold the numbers up to 15,130, the setup repair starts
+at ``rebuffer15723``, and the design repair's 592 buffers took 15,131 to 15,722,
+of which the setup repair took out the first. A clock-tree buffer takes the clock whose
 source lies above it, through buffers, clock gates and the multiplexers'
 functional inputs, or below it, as on the divider.
 
@@ -78,10 +88,13 @@ close the mode is undecided. The path's endpoint decides among the pins that
 the chain reaches. Buffers of the placement stage are functional, because that
 stage reads only the functional constraints.
 
-The script stops on a cell of no known kind, on a count of synthesized cells
-that differs from the floorplan's, and on counts that do not add up.
-``make added-cells-fault`` shows the first of these failing on a copy of R7
-whose final DEF has one cell more.
+The script stops on a cell of no known kind, on a number of another repair
+inside every block that the design repair can hold, on a count of synthesized
+cells that differs from the floorplan's, and on counts that do not add up.
+``make added-cells-fault`` shows the first two failing on copies of a run, one
+whose final DEF has a cell named ``eco_patch_1`` and one whose placement DEF has
+a ``rebuffer`` at the design repair's lowest number. Both failed as expected on
+R7 and on R10.
 
 3 Added Cells by Kind
 =====================
@@ -315,20 +328,162 @@ eco       5,216                    0            3,787           1,523        -8,
 The 1,697 cells that the scan stage adds are the ties of the scan inputs, which
 stitching takes out again at placement.
 
-7 Limits
+The following table gives the added cells that a later stage took out, by the
+kind and stage that added them. The clock stage takes out the placement's test
+input trees before it builds them again, and the ECO stage takes out fill
+where its cells go.
+
+=============  ================  =====  =========  =====  ==========
+Group          Kind              Added  Taken out  Cells  Area (um2)
+=============  ================  =====  =========  =====  ==========
+repair_design  fanout            place  cts           72         524
+repair_design  global placement  place  cts        3,150      21,355
+repair_design  load_slew         place  cts           12         181
+setup repair   rebuffer          place  cts           77         684
+ties           scan inputs       scan   place      1,697      12,316
+fill           fill              route  eco        3,787      35,615
+=============  ================  =====  =========  =====  ==========
+
+7 Run R10 Against R7
+====================
+
+Run R11 stopped in its ECO stage on a script error (``eco.tcl, 86 char map
+list unbalanced``), so R10, the last finished run, stands for the new flow.
+Against R7 it has the frozen outline (a 2,548 um core instead of 2,435 um),
+scan chains put in leaf order after the clock tree, SRAM clocks aimed 0.6 ns
+ahead instead of 0.3 ns, and a hold margin of 0.05 ns in every mode instead of
+0.15 ns in the functional and BIST modes. The split of the scan clock's root
+under ``scan_clk_root_N`` buffers and the removal of ``scan_balance_*`` cells
+by the ECO stage came after R10 and are in R11 alone.
+
+Runs R8 and R9 take these changes in two steps and were tabulated as well. R8
+has the frozen outline and the 0.05 ns margin, with the SRAM clocks 0.3 ns
+ahead and the chains in stitch order. Its stages from spares to routing read
+settings that were never committed, and R8 and R9 were floorplanned from
+versions of the floorplan and power grid scripts that changed before their
+commit. R8's margin follows from its hold buffers, whose paths keep 0.101 ns
+or more of slack at the fast corner where R7's keep 0.192 ns or more, and its
+SRAM advance from its clock stage's log. R9 adds the leaf order and the 0.6 ns
+advance of commit aa6ce2f, and R10 is built from the committed floorplan,
+power grid and bond pad files. The following table gives the margins that
+each run was tabulated with and the time that it took.
+
+===  ================================  ====
+Run  Hold margins (ns)                 Time
+===  ================================  ====
+R7   func 0.15, bist 0.15, scan 0.05   22 s
+R8   0.05 in every mode                17 s
+R9   0.05 in every mode                15 s
+R10  0.05 in every mode                16 s
+===  ================================  ====
+
+The command is that of section 2 with the run's folder and margins, for
+example::
+
+    make added-cells RUN_BUILD=build/r10 ADDED_DIR=build/cells/r10 \
+        RUN_HOLD_MARGINS="func 0.05 bist 0.05 scan 0.05"
+
+The following table gives the groups of added cells in the final stage of each
+run and the change that moved each count.
+
+==============  =======  =======  =======  =======  ======================================
+Group           R7       R8       R9       R10      Moved by
+==============  =======  =======  =======  =======  ======================================
+Hold repair      10,007    6,487    4,990    4,841  margin, leaf order, SRAM advance
+Design repair    11,745   11,552   11,381   11,487  none of the changes
+Clock trees       3,037    2,995    2,995    2,995  outline
+Setup repair      3,084    1,795    3,995    1,805  the routing stage's setup repair
+Spares            2,160    2,128    2,128    2,128  outline
+Tie cells         1,559    1,559    1,559    1,559
+Tester inputs        88       78       78       78  outline
+Antenna diodes       26       21       26       24  router
+Scan clock           21       42       42       42  outline, copies of the root multiplexer
+Lockup latches        3        3        3        3
+Total            31,730   26,660   27,197   24,962
+Area (um2)      363,217  308,606  310,578  287,116
+Fill and decap  194,798  236,350  235,149  237,582  outline
+==============  =======  =======  =======  =======  ======================================
+
+The following table gives the hold buffers by path class.
+
+====================  ======  =====  =====  =====  ====================
+Class                 R7      R8     R9     R10    Moved by
+====================  ======  =====  =====  =====  ====================
+register to register   5,973  2,520  3,281  3,090  margin
+scan shift, Q to SI    2,304  2,470    758    813  leaf order
+SRAM inputs            1,661  1,398    864    845  margin, SRAM advance
+tester inputs             67     77     73     76
+pixel inputs               0      0      0      0
+clock gate enables         2     20     14     17
+reset pins                 0      2      0      0
+Total                 10,007  6,487  4,990  4,841
+====================  ======  =====  =====  =====  ====================
+
+The margin of 0.05 ns took the register to register class from 5,973 to 2,520
+buffers at R8. The paths that lost most are those that section 5 found to need
+buffers for the margin alone: inside the labeler 1,675 became 58, from the
+feature unit into the descriptor buffer 541 became 2, and from the moment
+generator into the bank 1,058 became 406. The SRAM inputs fell from 1,661 to
+1,398 in the same step. The scan shift class, whose margin stayed at 0.05 ns,
+went from 2,304 to 2,470, which shows how far the outline and the spread
+between runs move a class on their own.
+
+Leaf order cut the shift paths that cross between leaves from 9,327 to 2,443,
+as R9's clock stage logs, and the scan shift class from 2,470 to 758. Within
+the bank it fell from 1,236 to 327 and within the pixel FIFO, whose derate less
+credit section 5 found largest, from 252 to 61. With the SRAM clocks aimed
+0.6 ns ahead, the clock stage reports them up to 0.696 ns ahead at the slow
+corner and 0.269 ns at the fast one, against 0.333 and 0.117 ns in R8, and the
+SRAM inputs fell from 1,398 to 864. R9's register to register class is 761
+buffers larger than R8's, mostly within the bank (775 to 1,082) and from the
+moment generator into the bank (406 to 515). Neither change of that step is
+meant to act on these paths, and R8 was routed with its uncommitted settings,
+so these tables do not give the cause.
+
+The larger core brought about 42,000 more fill and decap cells. The clock tree
+builder now copies the pixel clock's root multiplexer five times instead of
+once, and the scan balance puts delay cells in front of each copy, 41 cells at
+9 multiplexers against 20 at 5 in R7 (``cts_scan.rpt``). The setup repair
+follows the routing stage's global routes and none of the changes. At routing
+it added 1,212 buffers in R7, none in R8, whose repair was taken back, 2,288 in
+R9 and none in R10, where only 2 endpoints failed.
+
+In R10 the register to register class is still the largest. Of its buffers,
+995 serve the 16 descriptor port registers ``dsc_data_o``, which see the clock
+0.60 to 0.68 ns after the descriptor buffer at the fast corner. Every sampled
+path fails hold without its buffers, by 0.06 to 0.29 ns, but the buffers leave
+0.21 to 0.63 ns of slack, a median of 0.49 ns above the margin, against 0.24 ns
+for R7's 635. All but one come from the clock stage's placement estimates, and
+on the final layout more than half of their delay goes beyond the margin. The
+other large part is 1,854 buffers bound in all three modes alike, 1,521 of them
+within the bank or from the moment generator into it. Within the bank the
+count hardly moved (1,088 in R7, 1,048 in R10). The sampled paths have a mean
+skew of 0.032 ns and a derate less credit of 0.092 ns at the fast corner, and
+17 of the 20 would meet the margin without their buffers on the final layout.
+Seven of the 20 come from the clock stage and 13 from routing, whose global
+routes put the fast corner's worst hold at -0.159 ns before repair. The SRAM inputs (845)
+and the scan shift class (813) follow, and their paths are not sampled because
+the script samples the two largest groups only.
+
+8 Limits
 ========
 
 * The mode of a hold buffer is judged on the final layout's extraction. Each
   repair saw other parasitics (placement estimates at the clock stage, global
   routes at routing), so a buffer that was needed then can have slack to spare
   now, as the sample shows.
-* The margins must be given for the run: R7 was built with a functional and
-  BIST margin of 0.15 ns, and the settings can hold other values later. Timing
-  uses the constraints of the checkout, which are those of R7.
+* The margins must be given for the run, and a change of them makes the
+  tables again. Timing uses the constraints of the checkout, which are those
+  of R7 to R10.
 * The split between the design and the setup repair rests on the repairs'
   running numbers and on the count in each stage's log. Sizing is counted per
   stage, not per repair.
 * The data path without hold cells in section 5 keeps the loads of the path
   as they are, although taking the buffers out would change them slightly.
-* The tables are generated for R7 alone. Run R8 can be tabulated with the same
-  command and its own build folder and margins for a comparison.
+* R11 has no final stage. The script was run on its stages up to routing,
+  where it found the two root branches ``scan_clk_root_0`` and ``_1`` (kind
+  "root branches" of the scan clock). The removal of ``scan_balance_*`` cells
+  by the ECO stage, which the table of added cells taken out would show, has
+  not been seen in any run.
+* R8's margins and SRAM advance are read off its results, since its settings
+  were not committed.

@@ -12,21 +12,13 @@ MACRO bondpad_70x70
   FOREIGN bondpad_70x70 0 0 ;
   SIZE 70 BY 70 ;
   SYMMETRY X Y R90 ;
-  # The pad's stack runs from Metal3 to TopMetal2, all of it the pad's pin,
-  # so that the exit strap on each layer joins the pin.
+  # The pad's stack runs from Metal3 to TopMetal2. Its pin is given on Metal5,
+  # the top signal layer, where the pad cell's own pin and the exit strap meet.
   PIN pad
     DIRECTION INOUT ;
     USE SIGNAL ;
     PORT
-      LAYER Metal3 ;
-        RECT 0 0 70 70 ;
-      LAYER Metal4 ;
-        RECT 0 0 70 70 ;
       LAYER Metal5 ;
-        RECT 0 0 70 70 ;
-      LAYER TopMetal1 ;
-        RECT 0 0 70 70 ;
-      LAYER TopMetal2 ;
         RECT 0 0 70 70 ;
     END
   END pad
@@ -34,6 +26,14 @@ MACRO bondpad_70x70
     LAYER Metal1 ;
       RECT 0 0 70 70 ;
     LAYER Metal2 ;
+      RECT 0 0 70 70 ;
+    LAYER Metal3 ;
+      RECT 0 0 70 70 ;
+    LAYER Metal4 ;
+      RECT 0 0 70 70 ;
+    LAYER TopMetal1 ;
+      RECT 0 0 70 70 ;
+    LAYER TopMetal2 ;
       RECT 0 0 70 70 ;
   END
 END bondpad_70x70

@@ -250,10 +250,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
 
     # Exit strap from the bond pad across the gap and over the pad cell's
-    # 3 um pin strip, on every layer of the bond pad's stack, which gives 8 um
-    # of metal past the opening and keeps 5.5 um from the cell's IOVSS
-    # TopMetal2. The pad net turns special, so that the router leaves it to
-    # these shapes.
+    # 3 um pin strip, which gives 8 um of metal past the opening and keeps
+    # 5.5 um from the cell's IOVSS TopMetal2. The layout holds it on Metal5,
+    # where the two pins meet, and the GDS merge adds the bond pad's other
+    # layers: stacked plates of one net in the layout would be extracted as
+    # 1.7 pF on the pad's net. The pad net turns special, so that the router
+    # leaves it to this shape.
     set bond [$inst getBBox]
     set reach [expr {$gap + [dbu 3.0]}]
     lassign $move mx my
@@ -272,9 +274,7 @@ foreach inst [$block getInsts] {
     }
     $net setSpecial
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach layer {Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-        odb::dbSBox_create $swire [$tech findLayer $layer] {*}$strap STRIPE
-    }
+    odb::dbSBox_create $swire [$tech findLayer Metal5] {*}$strap STRIPE
 }
 set moved_pins 0
 foreach bterm [$block getBTerms] {

@@ -26,6 +26,27 @@ def microns(value):
     return int(round(value / chip.dbu))
 
 
+# ------------------------------------------------------------------------------
+# Bond pad exits
+# ------------------------------------------------------------------------------
+# The kit recommends 7 um of metal past a bond pad's passivation opening
+# (Pad.fR). The layout holds each bond pad's exit strap on Metal5 alone; the
+# same strap is drawn here on the pad's other layers, Metal3, Metal4 and the
+# two top metals.
+exits = 0
+for instance in top.each_inst():
+    if not instance.cell.name.startswith("bondpad"):
+        continue
+    pad = instance.bbox()
+    straps = [shape.bbox() for shape in top.shapes(layer(67)).each_touching(pad)
+              if not pad.contains(shape.bbox().center())]
+    if len(straps) != 1:
+        raise RuntimeError(f"merge: {len(straps)} Metal5 exit straps at the bond pad at {pad}")
+    for number in (30, 50, 126, 134):
+        top.shapes(layer(number)).insert(straps[0])
+    exits += 1
+print(f"merge: {exits} bond pad exits")
+
 # The fill stays clear of the seal ring by a few microns.
 inside = db.Region(top.begin_shapes_rec(layer(39))).merged().holes().sized(-microns(3.0))
 if inside.is_empty():

@@ -437,6 +437,38 @@ set scan_root [insert_after [[[pad_of scan_clk] findITerm p2c] getNet] $::env(SC
 $scan_root setDoNotTouch 1
 [[$scan_root findITerm X] getNet] setDoNotTouch 1
 puts "cts: scan_clk buffers taken out ($cells), $loads multiplexer inputs on [$scan_root getName]"
+
+# The tree builder may copy root multiplexers, and the fanout limit of 8
+# holds on this net too: the inputs then split evenly under buffers of the
+# same kind, so that every multiplexer sees the same delay from the pad.
+set root_net [[$scan_root findITerm X] getNet]
+set inputs {}
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+        lappend inputs $iterm
+    }
+}
+set groups [expr {([llength $inputs] + $::env(CTS_CLUSTER_SIZE) - 1) / $::env(CTS_CLUSTER_SIZE)}]
+if {$groups > 1} {
+    set per_group [expr {([llength $inputs] + $groups - 1) / $groups}]
+    $root_net setDoNotTouch 0
+    for {set group 0} {$group < $groups} {incr group} {
+        set branch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_CLOCK_BUFFER)] \
+                        scan_clk_root_$group]
+        set branch_net [odb::dbNet_create $block scan_clk_root_${group}_net]
+        [$branch findITerm A] connect $root_net
+        [$branch findITerm X] connect $branch_net
+        foreach iterm [lrange $inputs [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]] {
+            move_iterm $iterm $branch_net
+        }
+        $branch setLocation {*}[$scan_root getLocation]
+        $branch setPlacementStatus PLACED
+        $branch setDoNotTouch 1
+        $branch_net setDoNotTouch 1
+    }
+    $root_net setDoNotTouch 1
+    puts "cts: scan_clk root split under $groups buffers of $per_group inputs at most"
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_built_constraints

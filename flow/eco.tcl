@@ -82,6 +82,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+set scan_report [open $report_dir/eco_scan.rpt w]
+set rewired [trim_scan_clock $scan_report]
+close $scan_report
+puts "eco: scan clock trimmed on [llength $rewired] nets"
+
 # Repairs leave nets under case analysis alone, but the sign-off judges the
 # slew on test_mode's net too, so the analysis is lifted in every mode for the
 # design repair and read back with the constraints.
@@ -123,6 +128,12 @@ foreach inst [$block getInsts] {
             odb::dbWire_destroy [$net getWire]
             incr touched
         }
+    }
+}
+foreach net $rewired {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
     }
 }
 global_connect

@@ -162,16 +162,7 @@ proc balance_scan_clock {report} {
     puts $report [format "core clock: %d registers, mean %.3f ns slow, %.3f ns fast" \
                       [llength $reference_pins] $target_slow $target_fast]
     set count 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match sg13g2_mux2* $master] || $inst eq $reference} {
-            continue
-        }
-        if {[lsearch -exact {u_core.u_clk_rst.u_mux_pix.u_cell u_core.u_clk_rst.u_mux_spi.u_cell \
-                                 u_core.u_clk_rst.u_mux_dsc.u_cell} [$inst getName]] < 0 \
-                && ![string match clone_*_u_core_u_clk_rst_u_mux_*_u_cell [$inst getName]]} {
-            continue
-        }
+    foreach inst [balanced_muxes] {
         set pins [tree_sinks $inst]
         if {![llength $pins]} {
             continue
@@ -214,6 +205,76 @@ proc balance_scan_clock {report} {
                           [$inst getName] [llength $pins] $added $before $mean [expr {$mean - $target_slow}] \
                           $fast [expr {$fast - $target_fast}]]
     }
+}
+
+# Root multiplexers balanced against the core clock's
+proc balanced_muxes {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match sg13g2_mux2* [[$inst getMaster] getName]] \
+                && ($name in {u_core.u_clk_rst.u_mux_pix.u_cell u_core.u_clk_rst.u_mux_spi.u_cell \
+                                  u_core.u_clk_rst.u_mux_dsc.u_cell} \
+                    || [string match clone_*_u_core_u_clk_rst_u_mux_*_u_cell $name])} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# The balance at the tree stage rests on placement estimates, which put the
+# core clock's long tree later than its routed wires do, so the other trees
+# come out late in the scan mode. On the extracted design each multiplexer
+# late by more than half a delay cell loses cells from its scan input, the
+# one nearest first, by the cells' own extracted delays. Returns the nets
+# whose pins changed.
+proc trim_scan_clock {report} {
+    set block [ord::get_db_block]
+    set reference [$block findInst u_core.u_clk_rst.u_mux_clk.u_cell]
+    set target [mean_arrival [tree_sinks $reference] scan_slow]
+    puts $report [format "core clock: mean %.3f ns slow, extracted" $target]
+    set changed {}
+    foreach inst [balanced_muxes] {
+        set pins [tree_sinks $inst]
+        if {![llength $pins]} {
+            continue
+        }
+        set late [expr {[mean_arrival $pins scan_slow] - $target}]
+        set before $late
+        set removed 0
+        while {1} {
+            set driver [driver_of [[$inst findITerm A1] getNet]]
+            set cell [$driver getInst]
+            if {![string match scan_balance_* [$cell getName]]} {
+                break
+            }
+            set cell_name [string map {\\ ""} [$cell getName]]
+            set delay [expr {[scene_clock_arrival [get_pins $cell_name/X] scan_slow mid scan_clk] \
+                             - [scene_clock_arrival [get_pins $cell_name/A] scan_slow mid scan_clk]}]
+            if {$late < $delay / 2} {
+                break
+            }
+            set input [[$cell findITerm A] getNet]
+            set output [[$cell findITerm X] getNet]
+            foreach iterm [$output getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    move_iterm $iterm $input
+                }
+            }
+            set changed [lsearch -all -inline -not -exact $changed $output]
+            $cell setDoNotTouch 0
+            $output setDoNotTouch 0
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+            lappend changed $input
+            set late [expr {$late - $delay}]
+            incr removed
+        }
+        puts $report [format "%-44s %5d registers, %d delay cells taken out: %+.3f to %+.3f ns slow" \
+                          [$inst getName] [llength $pins] $removed $before $late]
+    }
+    return $changed
 }
 
 # ------------------------------------------------------------------------------

@@ -52,7 +52,9 @@ matched, since the port leaves 1.695 ns for all skew between them.
 With test_mode high, scan_clk clocks every register and the reset synchronizers
 pass rst_n straight through. The tester holds rst_n high through shift and
 capture, and pulses it only while scan_clk is stopped. Eight chains run from
-pix_data[7:0] to dsc_data[7:0], as the following table gives for run R5.
+pix_data[7:0] to dsc_data[7:0], as the following table gives for the final run.
+The cells of each chain in shift order are listed in ``handoff/scan_chains.txt``,
+and the test procedures are in the Appenzell-BFE Test Note.
 
 =====  ============  ===========  ==============
 Chain  Scan in       Scan out     Flip-flops
@@ -69,11 +71,11 @@ descriptor port's falling-edge register.
 ================
 
 The chip is one flat level, so its timing is read flat and no view of a lower
-level is needed. The Makefile builds every view from a clean checkout:
-``make gds`` gives the merged GDS (``build/flow/bfe_chip.gds``), the final DEF
-(``build/flow/pnr/final.def``), the routed netlist (``build/flow/pnr/10_eco.v``)
-and its extraction (``build/flow/pnr/10_eco.spef``, nominal, taken up and down
-by 12% for the slow and fast corners). The constraints by mode are
-``constraints/func.sdc``, ``scan.sdc`` and ``bist.sdc``. No LEF or Liberty view
-of the whole chip is built, since the chip is the top level. The README gives the
-sign-off status.
+level is needed. ``make handoff`` builds every view from a clean checkout into
+``build/flow/handoff/``: the merged GDS with seal ring and fill, the final DEF,
+the routed netlist with and without supply pins, an abstract LEF, the extraction
+and a Liberty timing model at each sign-off corner, the constraints of each mode,
+the chain description, the pinout, the spare-cell map, the power summary and a
+timing summary. ``handoff/README.rst`` lists the views and how each corner is
+made, and ``handoff/manifest.txt`` gives the size, SHA-256, run and commit of each.
+The README gives the sign-off status.

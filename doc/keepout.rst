@@ -52,9 +52,7 @@ a wire and a GDS shape put into the box (``make fault-layout``). On run R7 it fo
 0 cells, 0 wires and 0 vias in the box, and 0 of 49 GDS layers other than fill
 drawing in it.
 
-The hand-off therefore holds no pin, net or supply that reaches into the box. How
-the sensor and the monitor are supplied and read out is not given in the
-specification or the integration notes.
+The hand-off therefore holds no pin, net or supply that reaches into the box.
 
 3 Fill in the Box
 =================
@@ -91,10 +89,11 @@ the kit's fill distances.
 4 Merged Cell
 =============
 
-The name of the cell that is merged into the box, and the origin at which it is
-placed, are not given in the specification (section 13) or in the integration
-notes (section 1). They must be agreed with the tape-out team before the merge,
-and will be added here. The merged cell must lie wholly inside the box above.
+The sensor and the monitor are expected as one GDS cell, ``bfe_sensors``, placed
+in the top cell ``bfe_chip`` without rotation or mirroring, with its origin at
+the lower-left corner of the box. Every shape of the cell must lie inside the
+box, on the kit's drawing layers, and the cell must bring its own supply and
+read-out, since no net, supply or pin of ``bfe_chip`` reaches into the box.
 
 5 Density after the Merge
 =========================

@@ -677,28 +677,38 @@ same count.
 13 Floorplan
 ============
 
-The core is about 2.1 x 2.1 mm and the die adds about 370 um on each side for the
-seal ring, the 140 um margin, the bond pads, the IO cells and the core ring. The
-core outline is fixed at RTL freeze so that standard cells (without fill and decap)
-plus macros occupy 53% of the core area less the keep-out.
+The core is 2,547.84 x 2,547.72 um in a die of 3,289 x 3,289 um, the outline that
+section 13.2 derives at RTL freeze. The core sits at (370.56, 370.44) um, so that
+the margin of at least 370 um on each side holds the following items, from the
+die edge inward.
+
+========================  ===========  ==================================================
+Item                      Width (um)   Note
+========================  ===========  ==================================================
+Seal ring and clearance   65           seal ring 36.4 um, fill kept 3 um inside it
+Bond pad                  70           passivation opening over the whole pad
+Exit gap                  5            metal strap on Metal3 to TopMetal2
+IO cell                   180          core supply bus on TopMetal1, 140 to 178 um in
+Gap to core ring          15           supply straps change layer here
+Core ring                 25           two 10 um rings, 5 um apart
+Ring to core              10
+========================  ===========  ==================================================
 
 The record strips form face-to-face pairs. The lower strip of each pair is
 mirrored so that both pin edges face a shared channel, and that channel holds the
 two strips' datapath slices. Three pairs stand in a west column and two in an east
 column, on either side of a vertical spine that holds the bank scheduler, the
 forwarding control and the registers that distribute the moment generator's output.
-The pixel front end lies on the west edge, the labeler and its three macros in a west
-band between it and the strips, the feature unit and the descriptor port above the
-east column, and SPI, registers, BIST control and resets in a south band. The 350 x
-350 um keep-out at the core's north-east corner holds fill alone.
+The labeler's three macros stand in a west band, turned so that their pins face
+east. The 350 x 350 um keep-out at the core's north-east corner holds fill alone.
+Section 13.3 gives where the logic of each unit is placed.
 
 13.1 Size
 ---------
 
 The first synthesis of the whole chip, for area without timing, gave the cell
 counts in the following table for each value of EXT_DIRS (pads and macros
-included). EXT_DIRS = 6 comes nearest the planned 32,000 cells and is the built
-value.
+included). EXT_DIRS = 6 gives the fewest cells and is the built value.
 
 ========  =======  =========
 EXT_DIRS  Cells    Registers
@@ -708,10 +718,12 @@ EXT_DIRS  Cells    Registers
 10        84,231   13,859
 ========  =======  =========
 
-The units came out above the plan's estimates: the labeler's per-label vectors
-alone take about 13,400 cells, the moment generator's multipliers about 15,000
-and the feature unit about 16,600. The outline follows from the measured areas at
-RTL freeze.
+The units came out above the first estimate of 32,000 cells: the labeler's
+per-label vectors alone take about 13,400 cells, the moment generator's
+multipliers about 15,000 and the feature unit about 16,600. The planned size is
+therefore 65,000 cells with pads and macros, the count of the timed synthesis at
+EXT_DIRS = 6 (64,962 in run R8), and the size check of the sign-off is set at
+twice that. The outline follows from the measured areas at RTL freeze.
 
 13.2 Outline at RTL Freeze
 --------------------------
@@ -735,10 +747,63 @@ side. The die adds 370.5 um on each side, as the present floorplan does, for the
 core ring, the IO cells, the bond pads, the margin and the seal ring. This gives a
 die of 3,289 x 3,289 um, or 10.82 mm2.
 
-The routed design of run R7 sits on the outline that the floorplan derives from
-the synthesized cells, a core of 2,435.04 x 2,438.10 um in a die of 3,176 x
-3,179 um, at 58.1% utilization, because the clock trees, the scan-mode delay
-cells and the hold buffers are added after the core is sized.
+Run R7 was built on the outline that the floorplan then derived from the
+synthesized cells, a core of 2,435.04 x 2,438.10 um in a die of 3,176 x 3,179 um,
+at 58.1% utilization. From run R8 on the layout is built on the outline above.
+Cells added or removed after the freeze move the figure: the hold cells fell
+from 10,007 in R7 to 4,115 in R12, whose cells and macros fill 51.83% of the
+core less the keep-out. The own utilization check therefore holds the routed
+design within 3 points of 53%, a change of about 190,000 um2 of cells, and the
+placed design, which comes before the spares, trees and hold cells, from 6
+points below to 1 point above.
+
+13.3 Unit Placement
+-------------------
+
+The logic of each unit is placed by the placer, without fences, around the macros
+and pads that the floorplan fixes. The placed picture (doc/images/units.png, drawn
+by scripts/unit_picture.py from the placed design of the final run) colours each
+cell by its unit. Registers and macros carry their unit in their names, and every
+other cell takes the unit of most of the cells on its nets. The following table
+gives the nets between units in the placed design, which set where each unit
+lies.
+
+=================  =================  ======  ==================================
+From               To                 Nets    Path
+=================  =================  ======  ==================================
+feature            descriptor port    1,199   descriptor words and queue
+moment generator   bank slices        1,019   contributions to the ten strips
+pixel front end    run encoder        190     FIFO words and Gray pointers
+bank slices        feature            159     record read
+run encoder        labeler            156     run tokens
+labeler            bank slices        156     bank operations
+labeler            SPI, BIST, reset   92      configuration, BIST and status
+labeler            moment generator   60      runs to the moment generator
+=================  =================  ======  ==================================
+
+The units are placed as follows, in the order of the data flow.
+
+=================  ======  ====================================================
+Unit               Colour  Place and reason
+=================  ======  ====================================================
+Pixel front end    red     South-west, beside the pixel pads on the west edge,
+                           which keeps pix_clk's tree and the pixel inputs short
+Run encoder        orange  Between the pixel FIFO and the labeler
+Labeler            green   North-west, above and beside its three macros in the
+                           west band, whose pins face east
+Moment generator   yellow  Between the labeler and the strip columns, most of it
+                           at the west column's edge, feeding the spine
+Bank slices        blue    In the channels between strip pairs and on the spine
+SPI, BIST, reset   pink    West of the strips, between the labeler and the
+                           moment generator, whose registers it configures
+Feature            purple  North-east, above the east column, which it reads
+Descriptor port    cyan    Between the feature unit and the descriptor pads on
+                           the north and east edges
+=================  ======  ====================================================
+
+The north band above the strips and the labeler is left to the logic that grows
+after placement (clock trees, hold cells, decap), and the utilization of section
+13.2 counts that logic.
 
 14 Timing Budget
 ================
@@ -749,15 +814,24 @@ clock-to-output is 6.42 to 6.73 ns at the slow corner, so the capture register g
 about 1.5 ns for wire and skew. The capture registers sit in the channel at the pin
 edge.
 
+The layout flow repairs hold to 0.05 ns beyond the 50 ps uncertainty in every
+mode and corner. Run R7 was repaired to 0.15 ns in the functional and BIST modes
+and met hold at sign-off by 0.115 ns at worst, so the larger margin bought
+nothing that the sign-off needed; run R12, at 0.05 ns, met it by 0.086 ns. The
+SRAM clock pins run 0.6 ns ahead of the registers' mean, which gives the SRAM
+inputs' hold of 0.3 to 0.4 ns at the fast corner without delay cells on most of
+them.
+
 The host sees 8.695 - 7.0 = 1.695 ns for all skew between data and clock at the
 descriptor pins, so the port registers and the divider are placed by the pads on
 balanced leaves. Pixel input hold is met with delay cells on the data inputs.
 
 In the scan mode the tester drives and samples against scan_clk at its pin, with
 0 to 10 ns at the inputs and outputs, while the core clock's tree reaches its
-registers about 5 ns after the pin at the slow corner. The pixel and SPI trees are
+registers about 4 ns after the pin at the slow corner. The pixel and SPI trees are
 shorter, so delay cells at their root multiplexers' scan inputs bring their mean
-arrival within 0.3 ns of the core clock's. Each tester input is then delayed after
+arrival near the core clock's, first on placement estimates and then, in the ECO
+stage, on the extracted design, within 0.3 ns. Each tester input is then delayed after
 its pad by as many delay cells as keep the functional setup from that pin 2 ns
 clear, and hold repair pads what is left at the endpoints. The one falling-edge
 register, dsc_if's dsc_ready sampler, has half a period and takes scan_en ahead of

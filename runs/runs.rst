@@ -27,6 +27,10 @@ R4   53aec63             ECO        +0.119    0.000     +0.087     0         0  
 R5   266ef5f             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     signoff_modes.rst
 R6   311d0ce             ECO        +0.077    0.000     +0.087     0         0    64,962  1,653,791     signoff_modes.rst
 R7   2af6ecf             ECO        +0.059    0.000     +0.090     0         0    64,962  1,670,424     signoff_modes.rst
+R8   eca1926 + outline   ECO        +0.277    0.000     +0.078     0         758  64,962  1,614,310     closure.rst
+R9   R8 + hold causes    ECO        +0.252    0.000     +0.092     0         758  64,962  1,621,983     closure.rst
+R10  2ab2912             ECO        +0.186    0.000     +0.090     0         0    64,962  1,593,370     closure.rst
+R12  00fd566             ECO        +0.267    0.000     +0.083     0         0    64,962  1,595,086     closure.rst
 ===  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -42,4 +46,6 @@ constraints, which changed synthesis and gave a slightly larger outline. R4 adds
 the ECO stage, whose figures are after its own extraction. R5 is R4's layout
 rebuilt with a corrected clock report and the bond pad exits in the GDS. R6 adds
 the design repair on the test-mode nets and R7 the trimmed scan balance; both went
-through the whole sign-off (signoff_modes.rst).
+through the whole sign-off (signoff_modes.rst). R8 to R12 are built on the outline
+fixed at RTL freeze, with the changes of closure.rst; R11 stopped in its ECO stage
+and is not kept. R12 went through the whole sign-off (signoff_modes.rst).

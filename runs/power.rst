@@ -203,6 +203,26 @@ totals need R8's own power and grid drop, which ``make supply-resistance`` gives
 once R8's ir check has run with the feed points that ``make supply-points``
 writes.
 
+2.4 Run R12
+-----------
+
+From R10 on every pad has a strap of its own, including the west and east VDD
+pads, and the sign-off's IR check reads one feed point per pad at its strap's
+entry into the core ring. R12's whole sign-off gives 67.40 mW of core power and a
+grid drop of 2.64 mV on VDD and 3.13 mV on VSS. ``make supply-resistance`` on
+R12's DEF and that sign-off gives the path from each bond pad to the ring, at
+9.36 mA a pad, and the totals in the following table.
+
+===  ==============  ===============  ===========  =====  =====
+Net  Grid drop (mV)  Pad path (mV)    Total (mV)   Total  Limit
+===  ==============  ===============  ===========  =====  =====
+VDD  2.64            2.10 (vdd_0)     4.74         0.39%  1.6%
+VSS  3.13            7.18 (vss_2)     10.31        0.86%  1.6%
+===  ==============  ===============  ===========  =====  =====
+
+The VSS pad cell's own path, from its bond pad on Metal2 up to its TopMetal1 bus,
+is 0.56 to 0.63 ohm and is most of the VSS figure; the straps add 24 to 178 mohm.
+
 3 The Power Figure
 ==================
 

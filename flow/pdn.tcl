@@ -144,11 +144,15 @@ proc via_line {swire x1 y1 x2 y2} {
     set along_x [expr {$x2 - $x1 >= $y2 - $y1}]
     set length [expr {$along_x ? $x2 - $x1 : $y2 - $y1}]
     set count [expr {$length / $::via_pitch}]
-    set start [expr {($along_x ? $x1 + $x2 : $y1 + $y2) / 2 - ($count - 1) * $::via_pitch / 2}]
+    set low [expr {($along_x ? $x1 : $y1) + $::via_pitch / 2}]
+    set step [expr {$count > 1 ? double($length - $::via_pitch) / ($count - 1) : 0}]
+    if {$count == 1} {
+        set low [expr {($along_x ? $x1 + $x2 : $y1 + $y2) / 2}]
+    }
     set half [expr {$::via_pitch / 2 + [dbu 1.5]}]
     set placed 0
     for {set index 0} {$index < $count} {incr index} {
-        set offset [expr {$start + $index * $::via_pitch}]
+        set offset [expr {round(($low + $index * $step) / 10.0) * 10}]
         set x [expr {$along_x ? $offset : ($x1 + $x2) / 2}]
         set y [expr {$along_x ? ($y1 + $y2) / 2 : $offset}]
         set free 1
@@ -165,6 +169,23 @@ proc via_line {swire x1 y1 x2 y2} {
         }
     }
     return $placed
+}
+
+# Top metal wider than 30 um needs slits (the kit's Slt.c), so each strap is
+# 28 um wide, centred on the grid's stripe of its net where one lies
+# in its way, which the strap then takes in whole.
+set strap_half [dbu 14.0]
+proc stripe_near {net x y1 y2 reach} {
+    set best ""
+    foreach stripe $::stripes($net) {
+        lassign $stripe sx1 sy1 sx2 sy2
+        set centre [expr {($sx1 + $sx2) / 2}]
+        if {$sy2 > min($y1, $y2) && $sy1 < max($y1, $y2) && abs($centre - $x) <= $reach
+                && ($best eq "" || abs($centre - $x) < abs($best - $x))} {
+            set best $centre
+        }
+    }
+    return [expr {$best eq "" ? $x : round($best / 10.0) * 10}]
 }
 
 set strapped 0
@@ -192,10 +213,11 @@ foreach inst [$block getInsts] {
     if {$master eq "sg13g2_IOPadVss"} {
         set net   [$block findNet VSS]
         set swire [odb::dbSWire_create $net ROUTED]
-        set x1 [expr {$cx - [dbu 30.0]}]
-        set x2 [expr {$cx + [dbu 30.0]}]
         set far [lindex $ring_box(VSS,$side) [expr {$side eq "north" ? 1 : 3}]]
         set bus [expr {$outer + $sign * [dbu 165.0]}]
+        set centre [stripe_near VSS $cx $far $bus [dbu 25.0]]
+        set x1 [expr {$centre - $strap_half}]
+        set x2 [expr {$centre + $strap_half}]
         odb::dbSBox_create $swire $top1 $x1 [expr {min($far, $bus)}] $x2 [expr {max($far, $bus)}] STRIPE
         set vias [via_line $swire $x1 [expr {$vss_ring_mid - $via_pitch / 2}] $x2 [expr {$vss_ring_mid + $via_pitch / 2}]]
     } else {
@@ -205,7 +227,6 @@ foreach inst [$block getInsts] {
         set pin_x2 [expr {$cx + [dbu 32.5]}]
         set pin    [expr {$outer + $sign * [dbu 150.0]}]
         set low    [expr {$vss_ring - $sign * [dbu 5.0]}]
-        odb::dbSBox_create $swire $top2 $pin_x1 [expr {min($pin, $low)}] $pin_x2 [expr {max($pin, $low)}] STRIPE
         # The widest opening between VSS stripes under the pad
         set best {}
         set edges [list [list $pin_x1 $pin_x1]]
@@ -230,10 +251,20 @@ foreach inst [$block getInsts] {
             error "pdn: no opening between VSS stripes under [$inst getName]"
         }
         lassign $best x1 x2
-        odb::dbSBox_create $swire $top1 $x1 [expr {min($vdd_ring_far, $inner)}] $x2 [expr {max($vdd_ring_far, $inner)}] STRIPE
-        set via_y [expr {$low - $sign * [dbu 5.0]}]
-        set vias [via_line $swire $x1 [expr {$via_y - $via_pitch / 2}] $x2 [expr {$via_y + $via_pitch / 2}]]
-        incr vias [via_line $swire $x1 [expr {$vdd_ring_mid - $via_pitch / 2}] $x2 [expr {$vdd_ring_mid + $via_pitch / 2}]]
+        if {$x2 - $x1 < 2 * $strap_half} {
+            error "pdn: the opening under [$inst getName] is narrower than a strap"
+        }
+        set centre [stripe_near VDD [expr {($x1 + $x2) / 2}] $vdd_ring_far $inner [expr {($x2 - $x1) / 2}]]
+        set centre [expr {max($x1 + $strap_half, min($x2 - $strap_half, $centre))}]
+        set x1 [expr {$centre - $strap_half}]
+        set x2 [expr {$centre + $strap_half}]
+        odb::dbSBox_create $swire $top2 $x1 [expr {min($pin, $low)}] $x2 [expr {max($pin, $low)}] STRIPE
+        odb::dbSBox_create $swire $top1 $x1 [expr {min($vdd_ring_far, $inner)}] $x2 \
+            [expr {max($vdd_ring_far, $inner)}] STRIPE
+        set vias 0
+        foreach via_y [list [expr {$low - $sign * [dbu 5.0]}] $vdd_ring_mid] {
+            incr vias [via_line $swire $x1 [expr {$via_y - $via_pitch / 2}] $x2 [expr {$via_y + $via_pitch / 2}]]
+        }
     }
     puts "pdn: [format %-24s [$inst getName]] $side [$net getName] strap at x [format %.2f [microns $cx]], $vias vias"
     incr strapped

@@ -93,9 +93,9 @@ reason = "the 10 pF board load is above the output pad's Liberty limit of 2.1 pF
 # scripts/supply_points.py from the routed DEF; do not edit by hand.
 [power]
 sources.VDD = [["TopMetal1", 355.56, 1191.22], ["TopMetal1", 2933.40, 572.75], ["TopMetal1", 2933.40, 2439.72],
-               ["TopMetal2", 482.56, 2933.16], ["TopMetal2", 2618.00, 2933.16], ["TopMetal2", 1080.03, 355.44]]
+               ["TopMetal2", 482.56, 2933.16], ["TopMetal2", 2618.00, 2933.16], ["TopMetal2", 1081.03, 355.44]]
 sources.VSS = [["TopMetal1", 340.56, 2430.66], ["TopMetal1", 2948.40, 1183.65], ["TopMetal1", 2948.40, 2897.66],
-               ["TopMetal2", 1479.00, 2948.16], ["TopMetal2", 2919.00, 2948.16], ["TopMetal2", 2058.00, 340.44]]
+               ["TopMetal2", 1457.56, 2948.16], ["TopMetal2", 2919.00, 2948.16], ["TopMetal2", 2057.56, 340.44]]
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -134,8 +134,8 @@ clocks         fail: scan port skew 1.2002 ns    pass; the one failed item is
 constrained,   pass                              pass
 sdc,
 exceptions
-power, ir      pass; 68.2 mW, drop 0.29% on VDD  pass; 68.5 mW, drop 0.30% on VDD
-               and 0.41% on VSS                  and 0.42% on VSS
+power, ir      pass; core 68.2 mW, drop 0.29%    pass; core 68.5 mW, drop 0.30%
+               on VDD, 0.41% on VSS              on VDD, 0.42% on VSS
 routing        pass                              pass
 gatesim        pass, 22 of 22                    pass, 22 of 22
 mutants        open: 25 of 30                    open: 25 of 30

@@ -170,11 +170,11 @@ check-scan-timed: check-scan-timed-slow check-scan-timed-fast
 check-scan-timed-%: sdf
 	@mkdir -p $(SIM_CHECK_DIR)/timed_$*
 	@start=$$(date +%s); \
-	( $(call timed_shift_steps,$(NETLIST_ROUTED),$(SIM_CHECK_DIR)/timed_$*/scan_shift,$(SDF_DIR)/$*.sdf,$(call timed_delays,$*)) ) \
+	( $(call timed_shift_steps,$(NETLIST_ROUTED),$(SIM_CHECK_DIR)/timed_$*/scan_shift,$(abspath $(SDF_DIR)/$*.sdf),$(call timed_delays,$*)) ) \
 	    > $(SIM_CHECK_DIR)/timed_$*/scan_shift.log 2>&1; \
 	shift_status=$$?; tail -10 $(SIM_CHECK_DIR)/timed_$*/scan_shift.log; \
 	( $(call scan_capture_steps,$(NETLIST_ROUTED),$(SIM_CHECK_DIR)/timed_$*/scan_capture,--patterns $(TIMED_PATTERNS) \
-	    $(call timed_window,$*),$(call timed_capture_run,$(SIM_CHECK_DIR)/timed_$*/scan_capture,$(SDF_DIR)/$*.sdf,$(call timed_delays,$*))) ) \
+	    $(call timed_window,$*),$(call timed_capture_run,$(SIM_CHECK_DIR)/timed_$*/scan_capture,$(abspath $(SDF_DIR)/$*.sdf),$(call timed_delays,$*))) ) \
 	    > $(SIM_CHECK_DIR)/timed_$*/scan_capture.log 2>&1; \
 	capture_status=$$?; cat $(SIM_CHECK_DIR)/timed_$*/scan_capture.log; \
 	echo "check-scan-timed-$* ($(SDF_DIR)/$*.sdf, $(call timed_delays,$*) delays) $$(( $$(date +%s) - start )) s"; \

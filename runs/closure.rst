@@ -135,4 +135,21 @@ Sign-off hold slack         not run     not run     +0.093 ns   +0.086 ns
 Slack, electrical, clocks   not run     not run     fail        pass
 ==========================  ==========  ==========  ==========  ==========
 
-R12 went through the whole sign-off, which ``runs/signoff_modes.rst`` records.
+6 Strap Width (R13)
+===================
+
+R12's whole sign-off failed only the kit's slit rule, which wants slits in top
+metal wider than 30 um (Slt.c, in the sign-off's extra DRC deck)::
+
+    Slt.c.TM1  5 shapes: (2028,300;2088,345.44), (1449,2943.16;1509,2989), ...
+    Slt.c.TM2  3 shapes: (2585.5,2958.16;2650.5,3007.5), ...
+
+They are the north and south supply straps of section 2, 40 to 65 um wide. In
+R13 each of them is 28 um wide and centred on the grid's stripe of its net that
+lies in its way, which it takes in whole, so that no notch forms beside it, and
+its vias spread along the strap clear of the grid's own. The pad paths to the
+ring rise by the narrower straps, which ``runs/power.rst`` gives for R13. The
+placement of R13 differs slightly from R12's and takes 5,106 hold cells against
+4,115.
+
+R13 went through the whole sign-off, which ``runs/signoff_r13.rst`` records.

@@ -19,9 +19,9 @@ set and no fault coverage exist for the chip. The checks below are simulations
 of the routed netlist that show that the chains shift, that they capture what
 the RTL computes, and that the BIST finds a memory fault.
 
-All figures of this note are from run R7 (routed netlist
-``build/r7/pnr/10_eco.v`` and its DEF, database and extraction), simulated on
-2026-12-25.
+All figures of this note are from run R12, the final layout of commit 00fd566
+(routed netlist ``build/r12/pnr/10_eco.v`` and its DEF, database and extraction),
+simulated on 2026-12-25.
 
 1.1 Conditions
 --------------
@@ -76,7 +76,7 @@ after the capture edge shows the captured value of each chain's last register.
 The chains are stitched by location after global placement, one clock tree
 after another, and pass from one tree to the next only through a lockup latch
 (``sg13g2_dllrq_1``, open while the clock is low). The following table gives
-them for run R7. ``handoff/scan_chains.txt`` lists every chain's cells in shift
+them for run R12. ``handoff/scan_chains.txt`` lists every chain's cells in shift
 order with their location, and for each register the load cycle and the unload
 strobe that reach it.
 
@@ -106,23 +106,21 @@ tree through ``scan_lockup_1`` and from the pixel tree to the SPI tree through
 1.4 Registers
 -------------
 
-The following table counts the registers of run R7. The register record of the
-synthesis lists 13,657 registers in the RTL, of which synthesis keeps 13,573 and
-removes 84 that nothing reads. Run R7 kept no record of its own, so the record
-of the flow's synthesis of the same RTL (``build/flow/synth/registers.tsv``)
-is used, whose 13,573 kept registers are those of run R7's netlist by name.
+The following table counts the registers of run R12. The register record of
+its synthesis (``build/r12/synth/registers.tsv``) lists 13,657 registers in the
+RTL, of which synthesis keeps 13,573 and removes 84 that nothing reads.
 
 ====================================================  =======
 Registers                                             Count
 ====================================================  =======
-Flip-flops in the routed netlist                      13,843
+Flip-flops in the routed netlist                      13,839
 Functional registers, all on chains                   13,573
-Spare flip-flops (spare groups), on no chain          270
+Spare flip-flops (spare groups), on no chain          266
 Functional registers held inverted (reset value 1)    544
 Falling-edge registers                                1
 ====================================================  =======
 
-So 13,573 of the 13,843 flip-flops (98.0%) are on chains, and every functional
+So 13,573 of the 13,839 flip-flops (98.1%) are on chains, and every functional
 register is. The spare flip-flops are held in reset with their inputs tied low
 until an ECO uses them. A register whose RTL reset value is 1 sits on a
 flip-flop that resets to 0 and holds the complement, so a tester pattern must
@@ -131,8 +129,8 @@ load and expect the inverted value in those 544 cells.
 1.5 Clock Gates
 ---------------
 
-The design holds 501 clock gates (``sg13g2_slgcp_1``), 231 functional ones
-and 270 in the spare groups, whose pins are tied low. The RTL ties the test
+The design holds 497 clock gates (``sg13g2_slgcp_1``), 231 functional ones
+and 266 in the spare groups, whose pins are tied low. The RTL ties the test
 enable ``SCE`` of every functional gate low, and the scan stage of the flow
 connects it to ``scan_en`` (``flow/scan.tcl``), so all 231 gates pass the clock
 in shift. In capture ``scan_en`` is 0 and each gate passes the capture pulse
@@ -183,7 +181,7 @@ Register                                Reason
                                         before its successor samples. Its strobe shows
                                         the loaded value of the register before it,
                                         which is compared instead.
-``spare_0_flop`` to ``spare_269_flop``  Spare cells on no chain, no RTL register
+``spare_0_flop`` to ``spare_265_flop``  Spare cells on no chain, no RTL register
 ======================================  ================================================
 
 The timed runs repeat the shift and the capture with the delays and timing
@@ -194,26 +192,26 @@ latest strobe (40 ns). A violated timing check turns its register unknown,
 which fails the check, and every violation is listed. The simulator reads the
 SDF, which ``flow/sdf.tcl`` writes from the routed database with its extraction
 scaled by 1.12 and 0.88, as the routing stage does, in the scan mode. The
-simulator leaves 188 of the SDF's 228,921 wire entries unannotated. The SDF
-holds 230 wire entries that end at cells the netlist leaves out (204 bond pads,
-20 pad diodes and 6 antenna diodes), which would account for them, but the 188
+simulator leaves 184 of the SDF's 222,532 wire entries unannotated. The SDF
+holds 226 wire entries that end at cells the netlist leaves out (204 bond pads,
+20 pad diodes and 2 antenna diodes), which would account for them, but the 184
 were not matched one by one.
 
 2.2 Results
 -----------
 
-The following table gives the results of run R7.
+The following table gives the results of run R12.
 
 =============================  ========  ================================================  ======
 Check                          Delays    Result                                            Time
 =============================  ========  ================================================  ======
 Shift, 5,131 cycles            none      8 of 8 chains pass                                14 s
-Capture, 8 patterns            none      108,576 captures of 13,572 registers, 0 differ    16 s
-Capture on a swapped gate      none      8 captures differ, all on the gate's flip-flop    20 s
-Shift, 5,131 cycles            slow max  8 of 8 chains pass, no violation                  64 s
-Capture, 2 patterns            slow max  27,144 captures, 0 differ, no violation           131 s
-Shift, 5,131 cycles            fast min  8 of 8 chains pass, no violation                  59 s
-Capture, 2 patterns            fast min  27,144 captures, 0 differ, no violation           139 s
+Capture, 8 patterns            none      108,576 captures of 13,572 registers, 0 differ    18 s
+Capture on a swapped gate      none      8 captures differ, all on the gate's flip-flop    19 s
+Shift, 5,131 cycles            slow max  8 of 8 chains pass, no violation                  66 s
+Capture, 2 patterns            slow max  27,144 captures, 0 differ, no violation           141 s
+Shift, 5,131 cycles            fast min  8 of 8 chains pass, no violation                  57 s
+Capture, 2 patterns            fast min  27,144 captures, 0 differ, no violation           132 s
 =============================  ========  ================================================  ======
 
 The swapped gate is the ``sg13g2_xor2_1`` instance ``_054982_``, made an
@@ -226,24 +224,28 @@ clock is not gated, and the check reports that flip-flop in all eight patterns.
 
 The timed runs show the lockup latches and the falling-edge register shifting
 at both corners with no violation. The scan-mode timing of the paths through
-the latches, from ``flow/sdf.tcl`` on the same database, is given in the
-following table. The hold path from ``scan_lockup_0`` to ``ready_fall`` is the
-one that keeps the falling-edge register from taking the latch's new value.
+the latches, from the slack check of run R12's sign-off
+(``build/signoff_r12/timing/scan``), is given in the following table. The hold
+path from ``scan_lockup_0`` to ``ready_fall`` is the one that keeps the
+falling-edge register from taking the latch's new value.
 
 =====================================  ==========  ==========  ===========  ===========
 Path (scan mode)                       Hold slow   Hold fast   Setup slow   Setup fast
 =====================================  ==========  ==========  ===========  ===========
-Into ``scan_lockup_0``                 0.83 ns     0.26 ns     19.34 ns     19.60 ns
-``scan_lockup_0`` to ``ready_fall``    1.73 ns     0.52 ns     36.77 ns     38.64 ns
-Into ``scan_lockup_1``                 1.58 ns     0.51 ns     18.95 ns     19.47 ns
-``scan_lockup_1`` to the pixel tree    21.13 ns    20.41 ns    16.95 ns     18.61 ns
-Into ``scan_lockup_2``                 0.65 ns     0.22 ns     19.99 ns     19.81 ns
-``scan_lockup_2`` to the SPI tree      21.54 ns    20.51 ns    16.86 ns     18.62 ns
+Into ``scan_lockup_0``                 0.71 ns     0.19 ns     19.22 ns     19.62 ns
+``scan_lockup_0`` to ``ready_fall``    1.55 ns     0.44 ns     37.02 ns     38.78 ns
+Into ``scan_lockup_1``                 1.41 ns     0.49 ns     18.80 ns     19.40 ns
+``scan_lockup_1`` to the pixel tree    21.60 ns    20.63 ns    16.87 ns     18.56 ns
+Into ``scan_lockup_2``                 0.43 ns     0.14 ns     20.07 ns     19.86 ns
+``scan_lockup_2`` to the SPI tree      21.32 ns    20.44 ns    17.41 ns     18.83 ns
 =====================================  ==========  ==========  ===========  ===========
 
 The slacks hold the scan mode's 50 ps hold and 0.26 ns setup uncertainty and
 the 5% derate. At the fast corner the latch's new value reaches ``ready_fall``
-0.52 ns after the register's hold window has closed. The shift check without
+0.44 ns after the register's hold window has closed. The flow's own report of
+the same paths (``build/r12/sdf/lockup_paths.rpt``, written by ``flow/sdf.tcl``
+on the routed database) gives every hold slack within 0.04 ns of these, except
+the two large ones out of ``scan_lockup_1`` and ``scan_lockup_2``. The shift check without
 delays also leaves the register the latch's old value, but only by the order of
 events in one time step, so it shows no margin. The timed runs and this table
 do.
@@ -292,13 +294,13 @@ Bit    Macro
 
 ``tb/bist_gate_tb.sv`` runs the procedure of section 3.1 on the routed netlist
 without delays, through the bench's SPI host. The following table gives the
-runs of run R7.
+runs on the netlist of run R12.
 
 ========================================  =======  =========  ============  ======
 Run                                       STATUS   BIST_FAIL  irq after     Time
 ========================================  =======  =========  ============  ======
-No fault                                  0x0020   0x0000     44.75 us      10 s
-A_DOUT[5] of strip 3's macro held at 0    0x0060   0x0008     44.75 us      10 s
+No fault                                  0x0020   0x0000     44.75 us      6 s
+A_DOUT[5] of strip 3's macro held at 0    0x0060   0x0008     44.75 us      5 s
 ========================================  =======  =========  ============  ======
 
 The irq time runs from the last SPI edge of the start, about 5,150 core cycles,
@@ -333,8 +335,8 @@ The following is not covered by a passing check.
 The checks are make targets of ``scripts/sim_checks.mk``, as the following
 table gives. They read the routed netlist, DEF, database and extraction under
 ``$(BUILD)/pnr`` and, where it exists, the register record of the synthesis
-(``REGISTER_RECORD``). The figures above were made with ``BUILD=build/r7`` and
-``REGISTER_RECORD=build/flow/synth/registers.tsv``. Without a record the
+(``REGISTER_RECORD``). The figures above were made with ``BUILD=build/r12``,
+whose synthesis left its record at the default place. Without a record the
 capture check still runs, and fails where a removed register leaves the RTL's
 next state unknown.
 

@@ -20,25 +20,22 @@ Metal1 to TopMetal2. ``scripts/keepout.py`` reads the box from the final DEF int
 ``handoff/keepout.txt`` at every hand-off, so the box below is that of the run it
 names.
 
-The box of run R7 is given in the following table, in die coordinates. The origin
-is the die's lower-left corner, which is also the origin of the top cell
-``bfe_chip`` in the GDS, whose database unit is 1 nm.
+Run R12 is the final layout, built from commit 00fd566 on the outline frozen at
+RTL freeze, a die of 3,289 x 3,289 um (Appenzell-BFE Blob-Feature Engine
+Specification, section 13.2). Its box is given in the following table, in die
+coordinates. The origin is the die's lower-left corner, which is also the origin
+of the top cell ``bfe_chip`` in the GDS, whose database unit is 1 nm.
 
 =========================  ==============================
-Item                       Run R7
+Item                       Run R12
 =========================  ==============================
-Die                        3,176 x 3,179 um
-Keep-out, lower left       (2,455.120, 2,458.540) um
-Keep-out, upper right      (2,805.120, 2,808.540) um
+Die                        3,289 x 3,289 um
+Keep-out, lower left       (2,568.400, 2,568.160) um
+Keep-out, upper right      (2,918.400, 2,918.160) um
 Size                       350 x 350 um
-Upper right to die edge    370.880 um east, 370.460 um north
+Upper right to die edge    370.600 um east, 370.840 um north
 Blocked                    placement; Metal1 to TopMetal2
 =========================  ==============================
-
-The layout is being rebuilt on the outline frozen at RTL freeze, a die of 3,289 x
-3,289 um (Appenzell-BFE Blob-Feature Engine Specification, section 13.2), which
-moves the box with the core. The final run's box will stand in
-``handoff/keepout.txt``.
 
 2 Edge of the Box
 =================
@@ -48,9 +45,9 @@ end short of it, and the core ring runs round the whole core outside it. This is
 checked by the own layout check ``scripts/check_layout.py`` (``make
 check-layout``) on the DEF, where no cell, wire or via may touch the box, and on
 the GDS, where no shape other than fill may lie in it. The check fails on a cell,
-a wire and a GDS shape put into the box (``make fault-layout``). On run R7 it found
-0 cells, 0 wires and 0 vias in the box, and 0 of 49 GDS layers other than fill
-drawing in it.
+a wire and a GDS shape put into the box (``make fault-layout``). On run R12 it
+found 0 cells, 0 wires and 0 vias in the box, and 0 of 49 GDS layers other than
+fill drawing in it.
 
 The hand-off therefore holds no pin, net or supply that reaches into the box.
 
@@ -65,21 +62,21 @@ hand-off: the GDS handed off holds it. The tiles are instances of the ``fill_*``
 cells in the top cell, on the kit's fill purpose (datatype 22), and the layout
 check accepts them in the box.
 
-The fill in the box of run R7 (``handoff/keepout.txt``) is given in the following
+The fill in the box of run R12 (``handoff/keepout.txt``) is given in the following
 table. Tiles across the edge lie partly outside the box.
 
 =========  =========  ==============  ===========  ==========  ========
 Layer      GDS        Tiles inside    Across edge  Area (um2)  Coverage
 =========  =========  ==============  ===========  ==========  ========
-Activ      1/22       3,857           110          45,596      37.2%
-GatPoly    5/22       2,593           16           18,258      14.9%
-Metal1     8/22       9,409           106          84,781      69.2%
-Metal2     10/22      9,342           262          84,947      69.3%
-Metal3     30/22      9,315           278          84,977      69.4%
-Metal4     50/22      9,409           184          84,857      69.3%
-Metal5     67/22      9,409           195          84,867      69.3%
-TopMetal1  126/22     1,156           119          59,594      48.6%
-TopMetal2  134/22     1,156           125          59,963      48.9%
+Activ      1/22       3,960           96           46,121      37.6%
+GatPoly    5/22       2,570           52           18,230      14.9%
+Metal1     8/22       9,508           251          84,173      68.7%
+Metal2     10/22      9,312           281          84,987      69.4%
+Metal3     30/22      9,312           292          84,977      69.4%
+Metal4     50/22      9,216           388          85,147      69.5%
+Metal5     67/22      9,216           388          85,147      69.5%
+TopMetal1  126/22     1,156           133          59,861      48.9%
+TopMetal2  134/22     1,156           105          59,642      48.7%
 =========  =========  ==============  ===========  ==========  ========
 
 The fill must be deleted from the box, tiles across its edge included, before the
@@ -102,23 +99,25 @@ Density is judged on the merged GDS by the kit's density deck, which the
 sign-off's DRC runs on the filled chip (``density = true`` in
 ``signoff/bfe_chip.limits.toml``). The deck holds each layer over the whole die,
 and Activ and Metal1 to Metal5 also in every window of 800 x 800 um, stepped by
-400 um. Its limits are given in the following table, with the chip's density of
-run R7 with fill as ``flow/merge.py`` estimates it.
+400 um. Its limits are given in the following table, with the density of the
+whole die that the deck measured in the sign-off of run R12.
 
 =================  ==============  ==============  ==============
-Layer              Whole die       Each window     Run R7, die
+Layer              Whole die       Each window     Run R12, die
 =================  ==============  ==============  ==============
-Activ              35 to 55%       25 to 65%       39.3%
-GatPoly            15% or more     not judged      16.0%
-Metal1 to Metal5   35 to 60%       25 to 75%       42.2 to 59.9%
-TopMetal1, 2       25 to 70%       not judged      45.2%, 39.1%
+Activ              35 to 55%       25 to 65%       36.4%
+GatPoly            15% or more     not judged      17.0%
+Metal1 to Metal5   35 to 60%       25 to 75%       43.6 to 58.2%
+TopMetal1, 2       25 to 70%       not judged      42.7%, 38.7%
 =================  ==============  ==============  ==============
 
-The density deck passed on run R7 with the box filled. Deleting the fill in the
-box takes about 84,900 um2 from each of Metal1 to Metal5, which is 13.3% of an
-800 um window that holds the whole box, and 45,600 um2 (7.1%) of Activ. Over the
-whole die it lowers each metal by 0.8 points and GatPoly by 0.2 points, which
-leaves GatPoly 0.8 points above its limit on run R7. The windows that hold the box
-must stay above 25% with the merged cells' own shapes and any new fill, so the
-density deck must run again on the merged GDS, through the sign-off's drc check or
-the kit's ``run_drc.py --density_only``.
+No density rule failed on run R12 with the box filled. Deleting the fill in the
+box takes about 85,000 um2 from each of Metal1 to Metal5, which is 13.3% of an
+800 um window that holds the whole box, and 46,100 um2 (7.2%) of Activ. Over the
+whole die it lowers each metal by 0.8 points, Activ by 0.4 points and GatPoly by
+0.2 points. That leaves Activ 0.9 points and GatPoly 1.9 points above their limits
+on run R12. The merge step's own estimate of Activ is 39.1%, 2.7 points above the
+deck's figure, so that margin must be taken from the deck. The windows that hold
+the box must stay above 25% with the merged cells' own shapes and any new fill, so
+the density deck must run again on the merged GDS, through the sign-off's drc check
+or the kit's ``run_drc.py --density_only``.

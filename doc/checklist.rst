@@ -64,15 +64,16 @@ Setup and hold are judged by the sign-off's slack check in each mode at its
 corners, with the constraints' uncertainty and derate, against 0 ns. The slack
 check passed 45 of 45 items. The worst slack over all path kinds of each mode and
 corner of run R12 (commit 00fd566) is given in the following table. The worst
-paths of each mode and corner are listed in ``runs/r12_paths.txt``, and the flow's
-own figures on the hand-off extraction, by path group, in
+paths of each mode and corner stand in the sign-off's timing reports
+(``build/signoff_r12/timing/MODE/CORNER``, setup.rpt and hold.rpt), and the
+flow's own figures on the hand-off extraction, by path group, in
 ``handoff/timing_summary.txt``.
 
 ======================  =====================  ==========  ==========  ========================  =====
 Mode and corner         Check                  Setup (ns)  Hold (ns)   Excerpt                   State
 ======================  =====================  ==========  ==========  ========================  =====
-func, slow_1p08V_125C   sign-off slack         0.324       0.286       report.json;              met
-                                                                       runs/r12_paths.txt
+func, slow_1p08V_125C   sign-off slack         0.324       0.286       report.json; timing       met
+                                                                       reports
 func, typ_1p20V_25C     same                   0.761       0.168       same                      met
 func, fast_1p32V_m40C   same                   0.974       0.086       same                      met
 scan, slow_1p08V_125C   same                   11.905      0.286       same                      met

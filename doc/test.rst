@@ -245,10 +245,10 @@ the 5% derate. At the fast corner the latch's new value reaches ``ready_fall``
 0.44 ns after the register's hold window has closed. The flow's own report of
 the same paths (``build/r12/sdf/lockup_paths.rpt``, written by ``flow/sdf.tcl``
 on the routed database) gives every hold slack within 0.04 ns of these, except
-the two large ones out of ``scan_lockup_1`` and ``scan_lockup_2``. The shift check without
-delays also leaves the register the latch's old value, but only by the order of
-events in one time step, so it shows no margin. The timed runs and this table
-do.
+the two large ones out of ``scan_lockup_1`` and ``scan_lockup_2``. The shift
+check without delays also leaves the register the latch's old value, but only by
+the order of events in one time step, so it shows no margin. The timed runs and
+this table do.
 
 3 Memory BIST
 =============

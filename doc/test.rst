@@ -19,9 +19,9 @@ set and no fault coverage exist for the chip. The checks below are simulations
 of the routed netlist that show that the chains shift, that they capture what
 the RTL computes, and that the BIST finds a memory fault.
 
-All figures of this note are from run R12, the final layout of commit 00fd566
-(routed netlist ``build/r12/pnr/10_eco.v`` and its DEF, database and extraction),
-simulated on 2026-12-25.
+All figures of this note are from run R13, the final layout, built by the flow
+of commit 38fcef1 (routed netlist ``build/r13/pnr/10_eco.v`` and its DEF,
+database and extraction), simulated on 2026-12-25.
 
 1.1 Conditions
 --------------
@@ -76,7 +76,7 @@ after the capture edge shows the captured value of each chain's last register.
 The chains are stitched by location after global placement, one clock tree
 after another, and pass from one tree to the next only through a lockup latch
 (``sg13g2_dllrq_1``, open while the clock is low). The following table gives
-them for run R12. ``handoff/scan_chains.txt`` lists every chain's cells in shift
+them for run R13. ``handoff/scan_chains.txt`` lists every chain's cells in shift
 order with their location, and for each register the load cycle and the unload
 strobe that reach it.
 
@@ -106,8 +106,8 @@ tree through ``scan_lockup_1`` and from the pixel tree to the SPI tree through
 1.4 Registers
 -------------
 
-The following table counts the registers of run R12. The register record of
-its synthesis (``build/r12/synth/registers.tsv``) lists 13,657 registers in the
+The following table counts the registers of run R13. The register record of
+its synthesis (``build/r13/synth/registers.tsv``) lists 13,657 registers in the
 RTL, of which synthesis keeps 13,573 and removes 84 that nothing reads.
 
 ====================================================  =======
@@ -192,26 +192,26 @@ latest strobe (40 ns). A violated timing check turns its register unknown,
 which fails the check, and every violation is listed. The simulator reads the
 SDF, which ``flow/sdf.tcl`` writes from the routed database with its extraction
 scaled by 1.12 and 0.88, as the routing stage does, in the scan mode. The
-simulator leaves 184 of the SDF's 222,532 wire entries unannotated. The SDF
-holds 226 wire entries that end at cells the netlist leaves out (204 bond pads,
-20 pad diodes and 2 antenna diodes), which would account for them, but the 184
-were not matched one by one.
+simulator leaves 188 of the SDF's 222,934 wire entries unannotated. The same
+number of wire entries end at cells that the netlist leaves out (162 at bond
+pads, 20 at pad diodes and 6 at antenna diodes), but the two sets were not
+matched one by one.
 
 2.2 Results
 -----------
 
-The following table gives the results of run R12.
+The following table gives the results of run R13.
 
 =============================  ========  ================================================  ======
 Check                          Delays    Result                                            Time
 =============================  ========  ================================================  ======
 Shift, 5,131 cycles            none      8 of 8 chains pass                                14 s
-Capture, 8 patterns            none      108,576 captures of 13,572 registers, 0 differ    18 s
-Capture on a swapped gate      none      8 captures differ, all on the gate's flip-flop    19 s
-Shift, 5,131 cycles            slow max  8 of 8 chains pass, no violation                  66 s
-Capture, 2 patterns            slow max  27,144 captures, 0 differ, no violation           141 s
-Shift, 5,131 cycles            fast min  8 of 8 chains pass, no violation                  57 s
-Capture, 2 patterns            fast min  27,144 captures, 0 differ, no violation           132 s
+Capture, 8 patterns            none      108,576 captures of 13,572 registers, 0 differ    21 s
+Capture on a swapped gate      none      8 captures differ, all on the gate's flip-flop    21 s
+Shift, 5,131 cycles            slow max  8 of 8 chains pass, no violation                  64 s
+Capture, 2 patterns            slow max  27,144 captures, 0 differ, no violation           139 s
+Shift, 5,131 cycles            fast min  8 of 8 chains pass, no violation                  56 s
+Capture, 2 patterns            fast min  27,144 captures, 0 differ, no violation           133 s
 =============================  ========  ================================================  ======
 
 The swapped gate is the ``sg13g2_xor2_1`` instance ``_054982_``, made an
@@ -224,26 +224,26 @@ clock is not gated, and the check reports that flip-flop in all eight patterns.
 
 The timed runs show the lockup latches and the falling-edge register shifting
 at both corners with no violation. The scan-mode timing of the paths through
-the latches, from the slack check of run R12's sign-off
-(``build/signoff_r12/timing/scan``), is given in the following table. The hold
+the latches, from the slack check of run R13's sign-off
+(``build/signoff_r13/timing/scan``), is given in the following table. The hold
 path from ``scan_lockup_0`` to ``ready_fall`` is the one that keeps the
 falling-edge register from taking the latch's new value.
 
 =====================================  ==========  ==========  ===========  ===========
 Path (scan mode)                       Hold slow   Hold fast   Setup slow   Setup fast
 =====================================  ==========  ==========  ===========  ===========
-Into ``scan_lockup_0``                 0.71 ns     0.19 ns     19.22 ns     19.62 ns
-``scan_lockup_0`` to ``ready_fall``    1.55 ns     0.44 ns     37.02 ns     38.78 ns
-Into ``scan_lockup_1``                 1.41 ns     0.49 ns     18.80 ns     19.40 ns
-``scan_lockup_1`` to the pixel tree    21.60 ns    20.63 ns    16.87 ns     18.56 ns
-Into ``scan_lockup_2``                 0.43 ns     0.14 ns     20.07 ns     19.86 ns
-``scan_lockup_2`` to the SPI tree      21.32 ns    20.44 ns    17.41 ns     18.83 ns
+Into ``scan_lockup_0``                 0.80 ns     0.23 ns     19.11 ns     19.57 ns
+``scan_lockup_0`` to ``ready_fall``    1.42 ns     0.42 ns     37.19 ns     38.81 ns
+Into ``scan_lockup_1``                 1.45 ns     0.51 ns     18.77 ns     19.39 ns
+``scan_lockup_1`` to the pixel tree    21.54 ns    20.60 ns    16.94 ns     18.60 ns
+Into ``scan_lockup_2``                 0.44 ns     0.14 ns     20.07 ns     19.86 ns
+``scan_lockup_2`` to the SPI tree      20.77 ns    20.22 ns    17.90 ns     19.04 ns
 =====================================  ==========  ==========  ===========  ===========
 
 The slacks hold the scan mode's 50 ps hold and 0.26 ns setup uncertainty and
 the 5% derate. At the fast corner the latch's new value reaches ``ready_fall``
-0.44 ns after the register's hold window has closed. The flow's own report of
-the same paths (``build/r12/sdf/lockup_paths.rpt``, written by ``flow/sdf.tcl``
+0.42 ns after the register's hold window has closed. The flow's own report of
+the same paths (``build/r13/sdf/lockup_paths.rpt``, written by ``flow/sdf.tcl``
 on the routed database) gives every hold slack within 0.04 ns of these, except
 the two large ones out of ``scan_lockup_1`` and ``scan_lockup_2``. The shift
 check without delays also leaves the register the latch's old value, but only by
@@ -294,13 +294,13 @@ Bit    Macro
 
 ``tb/bist_gate_tb.sv`` runs the procedure of section 3.1 on the routed netlist
 without delays, through the bench's SPI host. The following table gives the
-runs on the netlist of run R12.
+runs on the netlist of run R13.
 
 ========================================  =======  =========  ============  ======
 Run                                       STATUS   BIST_FAIL  irq after     Time
 ========================================  =======  =========  ============  ======
 No fault                                  0x0020   0x0000     44.75 us      6 s
-A_DOUT[5] of strip 3's macro held at 0    0x0060   0x0008     44.75 us      5 s
+A_DOUT[5] of strip 3's macro held at 0    0x0060   0x0008     44.75 us      6 s
 ========================================  =======  =========  ============  ======
 
 The irq time runs from the last SPI edge of the start, about 5,150 core cycles,
@@ -335,7 +335,7 @@ The following is not covered by a passing check.
 The checks are make targets of ``scripts/sim_checks.mk``, as the following
 table gives. They read the routed netlist, DEF, database and extraction under
 ``$(BUILD)/pnr`` and, where it exists, the register record of the synthesis
-(``REGISTER_RECORD``). The figures above were made with ``BUILD=build/r12``,
+(``REGISTER_RECORD``). The figures above were made with ``BUILD=build/r13``,
 whose synthesis left its record at the default place. Without a record the
 capture check still runs, and fails where a removed register leaves the RTL's
 next state unknown.

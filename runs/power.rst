@@ -223,6 +223,22 @@ VSS  3.13            7.18 (vss_2)     10.31        0.86%  1.6%
 The VSS pad cell's own path, from its bond pad on Metal2 up to its TopMetal1 bus,
 is 0.56 to 0.63 ohm and is most of the VSS figure; the straps add 24 to 178 mohm.
 
+2.5 Run R13
+-----------
+
+R13 narrows the north and south straps to 28 um for the kit's slit rule. Its
+whole sign-off gives 67.60 mW of core power, a grid drop of 2.67 mV on VDD and
+3.64 mV on VSS (0.22% and 0.30%), and ``make supply-resistance`` the totals in
+the following table, at 9.39 mA a pad. The north and south straps now take 61 to
+148 mohm, against 24 to 121 mohm in R12.
+
+===  ==============  ===============  ===========  =====  =====
+Net  Grid drop (mV)  Pad path (mV)    Total (mV)   Total  Limit
+===  ==============  ===============  ===========  =====  =====
+VDD  2.67            2.10 (vdd_0)     4.77         0.40%  1.6%
+VSS  3.64            7.20 (vss_2)     10.84        0.90%  1.6%
+===  ==============  ===============  ===========  =====  =====
+
 3 The Power Figure
 ==================
 

@@ -31,7 +31,7 @@ R8   eca1926 + outline   ECO        +0.277    0.000     +0.078     0         758
 R9   R8 + hold causes    ECO        +0.252    0.000     +0.092     0         758  64,962  1,621,983     closure.rst
 R10  2ab2912             ECO        +0.186    0.000     +0.090     0         0    64,962  1,593,370     closure.rst
 R12  00fd566             ECO        +0.267    0.000     +0.083     0         0    64,962  1,595,086     closure.rst
-R13  R12 + straps        ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     closure.rst
+R13  dadd160             ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     closure.rst
 ===  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment

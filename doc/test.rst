@@ -21,7 +21,9 @@ the RTL computes, and that the BIST finds a memory fault.
 
 All figures of this note are from run R13, the final layout, built by the flow
 of commit 38fcef1 (routed netlist ``build/r13/pnr/10_eco.v`` and its DEF,
-database and extraction), simulated on 2026-12-25.
+database and extraction). They were simulated on 2026-12-25 by the own checks
+that ``make signoff`` runs after the sign-off, whose output ends
+``build/signoff_r13.log``.
 
 1.1 Conditions
 --------------
@@ -205,13 +207,13 @@ The following table gives the results of run R13.
 =============================  ========  ================================================  ======
 Check                          Delays    Result                                            Time
 =============================  ========  ================================================  ======
-Shift, 5,131 cycles            none      8 of 8 chains pass                                14 s
-Capture, 8 patterns            none      108,576 captures of 13,572 registers, 0 differ    21 s
-Capture on a swapped gate      none      8 captures differ, all on the gate's flip-flop    21 s
-Shift, 5,131 cycles            slow max  8 of 8 chains pass, no violation                  64 s
-Capture, 2 patterns            slow max  27,144 captures, 0 differ, no violation           139 s
-Shift, 5,131 cycles            fast min  8 of 8 chains pass, no violation                  56 s
-Capture, 2 patterns            fast min  27,144 captures, 0 differ, no violation           133 s
+Shift, 5,131 cycles            none      8 of 8 chains pass                                11 s
+Capture, 8 patterns            none      108,576 captures of 13,572 registers, 0 differ    15 s
+Capture on a swapped gate      none      8 captures differ, all on the gate's flip-flop    17 s
+Shift, 5,131 cycles            slow max  8 of 8 chains pass, no violation                  50 s
+Capture, 2 patterns            slow max  27,144 captures, 0 differ, no violation           112 s
+Shift, 5,131 cycles            fast min  8 of 8 chains pass, no violation                  44 s
+Capture, 2 patterns            fast min  27,144 captures, 0 differ, no violation           115 s
 =============================  ========  ================================================  ======
 
 The swapped gate is the ``sg13g2_xor2_1`` instance ``_054982_``, made an
@@ -299,7 +301,7 @@ runs on the netlist of run R13.
 ========================================  =======  =========  ============  ======
 Run                                       STATUS   BIST_FAIL  irq after     Time
 ========================================  =======  =========  ============  ======
-No fault                                  0x0020   0x0000     44.75 us      6 s
+No fault                                  0x0020   0x0000     44.75 us      5 s
 A_DOUT[5] of strip 3's macro held at 0    0x0060   0x0008     44.75 us      6 s
 ========================================  =======  =========  ============  ======
 

@@ -60,7 +60,7 @@ def prepare(arguments):
         fault = ["initial", f"  force u_chip.\\{name} .A_DOUT[{arguments.fault_bit}] = 1'b0;"]
         print(f"bist gate: A_DOUT[{arguments.fault_bit}] of {name} (macro {arguments.fault_macro}) held at 0")
     (out / "bist_fault.svh").write_text("\n".join(fault) + "\n")
-    files = [f"+incdir+{out.resolve()}"] + model_files(netlist, arguments.pdk_root) \
+    files = [f"+incdir+{out.resolve()}", f"+incdir+{ROOT / 'tb'}"] + model_files(netlist, arguments.pdk_root) \
         + [Path(arguments.netlist).resolve()] + BENCH_FILES
     (out / "files.f").write_text("".join(f"{line}\n" for line in files))
     (out / "bist.json").write_text(json.dumps({"netlist": str(arguments.netlist), "macros": bits,

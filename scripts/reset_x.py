@@ -29,7 +29,8 @@ def prepare(arguments):
                if port not in netlist.ports]
     if missing:
         raise NetlistError("ports missing from the netlist: " + ", ".join(missing))
-    files = model_files(netlist, arguments.pdk_root) + [Path(arguments.netlist).resolve(), BENCH]
+    files = [f"+incdir+{BENCH.parent}"] + model_files(netlist, arguments.pdk_root) \
+        + [Path(arguments.netlist).resolve(), BENCH]
     (out / "files.f").write_text("".join(f"{path}\n" for path in files))
     (out / "netlist.txt").write_text(f"{arguments.netlist}\n")
     return 0

@@ -199,7 +199,7 @@ def prepare(arguments):
         timing.append(f"+strobe_ns={arguments.strobe_ns}")
     gate_files = model_files(netlist, arguments.pdk_root) + [Path(arguments.netlist).resolve(), GATE_BENCH]
     (out / "gate" / "files.f").write_text("".join(f"{line}\n" for line in
-                                                  [f"+incdir+{(out / 'gate').resolve()}"] + timing + gate_files))
+                                                  [f"+incdir+{(out / 'gate').resolve()}", f"+incdir+{ROOT / 'tb'}"] + timing + gate_files))
     design = json.loads((ROOT / "design.json").read_text())
     reference = Path(arguments.pdk_root) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     rtl_files = ([ROOT / name for name in design["files"]] + sorted(CELL_MODELS.glob("*.v"))
@@ -210,7 +210,7 @@ def prepare(arguments):
     if missing:
         raise NetlistError("missing sources: " + ", ".join(missing))
     (out / "rtl" / "files.f").write_text("".join(f"{line}\n" for line in
-                                                 [f"+incdir+{(out / 'rtl').resolve()}"] + rtl_files))
+                                                 [f"+incdir+{(out / 'rtl').resolve()}", f"+incdir+{ROOT / 'tb'}"] + rtl_files))
 
     # Registers that are on no chain
     chained = {register["instance"] for register in registers}

@@ -475,7 +475,8 @@ def prepare(arguments):
                 if cycle < len(sequences[index]):
                     word |= sequences[index][cycle] << index
             stream.write(f"{word:02x}\n")
-    files = model_files(netlist, arguments.pdk_root) + [Path(arguments.netlist).resolve(), BENCH]
+    files = [f"+incdir+{BENCH.parent}"] + model_files(netlist, arguments.pdk_root) \
+        + [Path(arguments.netlist).resolve(), BENCH]
     (out / "files.f").write_text("".join(f"{path}\n" for path in files))
     (out / "chains.json").write_text(json.dumps({"netlist": str(arguments.netlist), "cycles": cycles,
                                                  "sequences": sequences, "chains": chains}, indent=1))

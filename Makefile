@@ -221,6 +221,10 @@ include flow/reports.mk
 .PHONY: signoff own-checks
 SIGNOFF_DIR := build/signoff_run
 SIGNOFF_JOBS ?= 12
+# A working run writes its figures to the record (runs/signoff.csv). A release
+# run is given SIGNOFF_FLAGS=--release: the release bars then apply, nothing
+# may be open, and its figures are compared with the committed record.
+SIGNOFF_FLAGS ?= --record
 
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
@@ -230,7 +234,7 @@ include flow/handoff.mk
 # The whole sign-off on the merged GDS, then the project's own checks of the
 # routed design, each of which must also fail on its bad input.
 signoff: gds
-	signoff run signoff/bfe_chip.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)
+	signoff run signoff/bfe_chip.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory own-checks
 
 # Every check runs, and the target fails if any of them did.

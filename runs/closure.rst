@@ -1,11 +1,11 @@
 .. ============================================================================
 .. closure.rst
-.. Runs R8 to R12 on the frozen outline
+.. Runs R8 to R13 on the frozen outline
 .. ============================================================================
 
-========================================
-Runs R8 to R12: Closure on the Outline
-========================================
+=========================================
+Runs R8 to R13: Closure on the Outline
+=========================================
 
 1 Outline and Pad Ring (R8)
 ===========================

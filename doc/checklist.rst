@@ -23,10 +23,11 @@ those of commit dadd160, which narrowed the north and south supply straps to
 28 um. The figures of its whole sign-off are taken from its report
 (``build/signoff_r13/report.json``), those of the own checks from the run that
 ``make signoff`` started after the sign-off (the end of
-``build/signoff_r13.log``), and those of the hand-off from the views of R13
-(``handoff/``). The runs on this outline are recorded in ``runs/closure.rst``,
-and the whole sign-offs of R12 and R13 in ``runs/signoff_r13.rst``. R13's
-sign-off ended::
+``build/signoff_r13.log``), and those of the hand-off from the views in
+``handoff/``, which the release run wrote again, equal but for the run they
+name. The runs on this outline are recorded in ``runs/closure.rst``, and the
+whole sign-offs of R12 and R13 in ``runs/signoff_r13.rst``. R13's sign-off
+ended::
 
     PASS  drc          3 of 3 items passed, 5780 s
     SIGNOFF PASS bfe_chip: 30 passed; not applicable: frozen, rebuilt, levels, record
@@ -37,6 +38,21 @@ merged GDS with 0 markers, so the slit rule (Slt.c) that run R12 failed at its
 40 to 65 um wide supply straps is met. Of the own checks that followed, only
 ``check-scan-chains`` failed, because the committed chain description was still
 R12's. ``make handoff`` then wrote R13's, and ``check-scan-chains`` passed.
+
+Release 1.0 is commit 86a033d (tag ``v1.0``). The release run REL ran ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean checkout of it with an empty
+``build/``, and rebuilt R13's layout exactly: the netlists, database and DEF are
+equal to R13's byte for byte and the GDS is equal but for its dates. Its
+sign-off, with the release bars, ended::
+
+    SIGNOFF PASS bfe_chip: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every item has the same figure as in R13's sign-off, the record check found all
+14 recorded figures equal, and every own check passed with its fault failing
+(``runs/release_1_0.rst``). With the release bars the drc check ran 591 rules
+(the kit's main rules and density); the 863 of R13's run include the kit's extra
+rules. The figures of the rows below, given for R13, therefore hold for release
+1.0, and the views of ``handoff/`` are the release run's.
 
 2 Function and Throughput
 =========================
@@ -132,7 +148,8 @@ confirmed, and the electrical check passed 22 of 22 items with that load.
 ===================================
 
 The physical targets are given in the following table. Every figure is of run
-R13, commit 38fcef1, and the views of ``handoff/`` were written from it.
+R13, commit 38fcef1. The views of ``handoff/`` were written from the release
+run's rebuild of it, which is equal to it (section 1).
 
 ==============  =====================  =====================  ==============================  ========================  ============
 Target          Limit                  Check                  Figure                          Excerpt                   State

@@ -22,7 +22,10 @@ names.
 
 Run R13 is the final layout, built by the flow of commit 38fcef1 on the outline
 frozen at RTL freeze, a die of 3,289 x 3,289 um (Appenzell-BFE Blob-Feature Engine
-Specification, section 13.2). Its box is given in the following table, in die
+Specification, section 13.2). The release run REL, a clean checkout of release 1.0
+(commit 86a033d), rebuilt the same layout byte for byte, GDS dates aside, and its
+``handoff/keepout.txt`` differs from R13's only in the line that names the run
+(Appenzell-BFE Release 1.0 Notes, section 1). Its box is given in the following table, in die
 coordinates. The origin is the die's lower-left corner, which is also the origin
 of the top cell ``bfe_chip`` in the GDS, whose database unit is 1 nm.
 

@@ -23,7 +23,10 @@ All figures of this note are from run R13, the final layout, built by the flow
 of commit 38fcef1 (routed netlist ``build/r13/pnr/10_eco.v`` and its DEF,
 database and extraction). They were simulated on 2026-12-25 by the own checks
 that ``make signoff`` runs after the sign-off, whose output ends
-``build/signoff_r13.log``.
+``build/signoff_r13.log``. The release run REL, a clean checkout of release 1.0
+(commit 86a033d), rebuilt the same routed netlist byte for byte, and its
+``make signoff`` ran the same checks on it with the same results (Run REL:
+Sign-off of Release 1.0, section 4).
 
 1.1 Conditions
 --------------

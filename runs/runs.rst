@@ -32,6 +32,7 @@ R9   R8 + hold causes    ECO        +0.252    0.000     +0.092     0         758
 R10  2ab2912             ECO        +0.186    0.000     +0.090     0         0    64,962  1,593,370     closure.rst
 R12  00fd566             ECO        +0.267    0.000     +0.083     0         0    64,962  1,595,086     closure.rst
 R13  dadd160             ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     closure.rst
+REL  86a033d (v1.0)      ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     release_1_0.rst
 ===  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -50,3 +51,7 @@ the design repair on the test-mode nets and R7 the trimmed scan balance; both we
 through the whole sign-off (signoff_modes.rst). R8 to R12 are built on the outline
 fixed at RTL freeze, with the changes of closure.rst; R11 stopped in its ECO stage
 and is not kept. R12 and R13 went through the whole sign-off (signoff_r13.rst).
+REL is the release run of release 1.0: a clean checkout of commit 86a033d with an
+empty build folder ran ``make signoff`` with the release bars. It rebuilt R13's
+layout byte for byte (GDS dates aside), so its row repeats R13's, and its whole
+sign-off passed (release_1_0.rst).

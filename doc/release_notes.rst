@@ -1,0 +1,117 @@
+.. ============================================================================
+.. release_notes.rst
+.. What release 1.0 of bfe_chip contains, and its known limits
+.. ============================================================================
+
+=================================
+Appenzell-BFE Release 1.0 Notes
+=================================
+
+1 Release
+=========
+
+Release 1.0 of ``bfe_chip`` is commit 86a033d, tagged ``v1.0``. Its figures come
+from the release run REL, in which a clean checkout of that commit, with an empty
+``build/``, ran ``make signoff SIGNOFF_FLAGS=--release``: the flow from synthesis
+to the merged GDS, the whole sign-off with the release bars in the functional,
+scan and BIST modes, and the project's own checks, in 1 h 14 min (Run REL:
+Sign-off of Release 1.0). The sign-off ended::
+
+    SIGNOFF PASS bfe_chip: 31 passed; not applicable: frozen, rebuilt, levels
+
+and every own check passed, each fault target failing its check as it must.
+``make handoff HANDOFF_RUN=REL`` in the same checkout then built every view.
+
+The release bars hold that nothing may be open, and ``signoff/pending`` holds no
+row. The release run rebuilt the layout of run R13, on which the closure work
+ended: its synthesized and routed netlists, final database and final DEF are
+equal to R13's byte for byte, and its GDS is equal but for the dates in its
+headers. Its figures are therefore R13's, and the record check found all 14
+recorded figures equal. Under the release bars the drc check leaves out the
+kit's extra rules on a design of this size (591 rules ran, against 863 in
+R13's sign-off, which passed them all on the same layout).
+
+2 Contents
+==========
+
+The release holds the following.
+
+* The RTL of the chip and its 13 SRAM macros' wrappers, frozen at RTL freeze
+  (Appenzell-BFE Blob-Feature Engine, section 13.2), the bit-exact reference model,
+  the testbench and its vectors, and the test images.
+* The constraints of the functional, scan and BIST modes, the layout scripts of
+  every stage with the ECO stage, and the sign-off configuration with the locked
+  limits.
+* The own checks of the routed design: layout rules of the project (keep-out,
+  utilization, decap, spares), IR feed points, scan shift and capture (also timed
+  with the routed delays at the slow and fast corners), the scan chain
+  description, reset from an unknown state and the gate-level BIST run, each seen
+  to fail on a bad input.
+* The hand-off views that ``make handoff`` builds: the merged GDS with seal ring
+  and fill, the final DEF, the routed netlist with and without supply pins, the
+  chip's abstract, the extraction and a timing model at each sign-off corner, the
+  constraints of each mode, the pinout with its check against the GDS, the scan
+  chain description, the spare-cell map, the power summary with an IR map, a
+  timing summary by mode and corner, and the keep-out box; their manifest gives
+  each file's size and SHA-256 (Appenzell-BFE Hand-off, section 1).
+* The documents: the specification, the interface specification, the
+  integration notes, the test note, the keep-out note for the sensor merge and
+  the tape-out checklist.
+
+3 Figures
+=========
+
+The figures of the release run are given in the following table. Slacks are the
+sign-off's, with the specification's derate and uncertainty.
+
+=================================  =================================================================
+Figure                             Release run REL
+=================================  =================================================================
+Setup, func and bist, slow         +0.337 ns at 115 MHz
+Setup, func, typical               +0.771 ns
+Setup, func and bist, fast         +0.982 ns
+Setup, scan, slow and fast         +11.986 ns, +10.924 ns at 25 MHz
+Hold, func and bist, slow          +0.286 ns
+Hold, func, typical                +0.167 ns
+Hold, every mode, fast             +0.070 ns
+Clock items, port skew             21 of 21; scan port skew 0.860 ns of 1.2
+Slew, load, fanout                 22 of 22 items
+Line cycles                        1,833 of at most 2,012
+Power, workload                    77.1 mW; 67.6 mW of it from VDD
+Static IR drop                     VDD 0.22%, VSS 0.30% (limit 1.6%)
+Die, core                          3,289 x 3,289 um (10.82 mm2); core 2,547.84 x 2,547.72 um
+Utilization                        51.98%
+Cells                              64,925 synthesized; 1,604,781 um2 routed, fill and decap aside
+DRC, LVS, antenna                  0 markers; 26 of 26; 0 nets
+Mutants                            27 of 30, 18 of 20
+Scan                               8 chains; 108,576 captures of 13,572 registers, 0 differ
+BIST                               passes; fails on an SRAM output held at 0
+=================================  =================================================================
+
+4 Known Limits
+==============
+
+The following limits are known. None is judged by a failing check, and the
+README's release section names them too.
+
+* The extraction at the slow and fast corners is the nominal extraction with its
+  capacitance scaled by 1.12 and 0.88; resistance stays nominal (Appenzell-BFE
+  Hand-off, section 2).
+* IOVDD and IOVSS are not analysed for IR drop, since they feed no logic cell or
+  macro.
+* The sign-off's RTL comparison rests 293 of 43,946 compare points on 20,000
+  random cycles rather than a proof.
+* No ATPG is run, so no pattern set and no fault coverage exist. The scan chains
+  shift and capture as the RTL computes in simulation of the routed netlist, and
+  the memory BIST finds an injected fault (Appenzell-BFE Test Note).
+* Reset faults need patterns that pulse ``rst_n`` with ``scan_clk`` stopped; none
+  is simulated.
+* The descriptor port's registers, clocked 0.6 ns after the core clock's mean,
+  take about 1,000 hold cells, more than the final layout needs, and the clock
+  tree's insertion was not cut (Runs R7 and R10: Cells Added After Synthesis,
+  section 7; Runs R8 to R13: Closure on the Outline, section 3).
+* The power workload plays the image with the most bank cycles, but not the most
+  merges or closings in a single line.
+* Mutants: 27 of 30 and 18 of 20 are caught. None of the five survivors changes
+  an output; two of these claims are proved by k-induction in ``make ci``, the
+  other three rest on reasoning (Mutant Check: Survivors, section 3).

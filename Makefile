@@ -239,6 +239,7 @@ signoff: gds
 
 # Every check runs, and the target fails if any of them did.
 own-checks:
-	$(MAKE) -k --no-print-directory check-layout fault-layout fault-supply-points check-scan-shift \
+	$(MAKE) -k --no-print-directory check-layout fault-layout fault-supply-points io-rail-drop \
+	    fault-io-rail-drop check-scan-shift \
 	    fault-scan-shift check-scan-chains check-scan-capture fault-scan-capture check-scan-timed \
 	    check-reset-x fault-reset-x check-bist-gate fault-bist-gate

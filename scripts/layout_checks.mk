@@ -4,7 +4,7 @@
 
 FINAL_DEF        ?= build/flow/pnr/final.def
 CHIP_GDS         ?= build/flow/bfe_chip.gds
-LAYOUT_CHECK_DIR := build/flow/checks
+LAYOUT_CHECK_DIR := $(BUILD)/checks
 LAYOUT_FAULT_DIR := $(LAYOUT_CHECK_DIR)/faults
 CHECK_LAYOUT     := python3 scripts/check_layout.py
 
@@ -83,3 +83,45 @@ fault-supply-points:
 	    echo "fault unstrapped_pad: supply points did not fail on '$$pad' (exit $$status)"; \
 	    tail -8 $(SUPPLY_DIR)/unstrapped.log; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# IO rails of the pad ring
+# ------------------------------------------------------------------------------
+IO_LEF      := $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef
+PAD_POWER   := $(SIGNOFF_DIR)/power/instances.tsv
+IO_FAULT_DIR = $(SUPPLY_DIR)/io_faults
+
+# IO supply of the power corner (typical pads, 1.2 V core and 3.3 V IO)
+IO_VOLTS    := 3.3
+
+io_rail_drop = python3 scripts/io_rail_drop.py --def $(1) --io-lef $(IO_LEF) --tech-lef $(TECH_LEF) \
+    --power $(2) --limits signoff/bfe_chip.limits.toml --volts $(IO_VOLTS) --out $(3)
+
+.PHONY: io-rail-drop fault-io-rail-drop
+
+# Needs the power check's instance table of the same layout in SIGNOFF_DIR.
+io-rail-drop:
+	@mkdir -p $(SUPPLY_DIR)
+	@$(call io_rail_drop,$(FINAL_DEF),$(PAD_POWER),$(SUPPLY_DIR)/io_rail_drop.txt)
+
+# A ring with one filler cell taken out is open, and the dsc_clk pad at a
+# thousand times its power drops the rails too far.
+define io_fault
+	@$(call io_rail_drop,$(2),$(3),$(IO_FAULT_DIR)/$(1).txt) > $(IO_FAULT_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q -E '$(4)' $(IO_FAULT_DIR)/$(1).log; then \
+	    echo "fault $(1): the IO rail drop failed as it must"; \
+	else \
+	    echo "fault $(1): the IO rail drop did not fail with '$(4)' (exit $$status)"; \
+	    tail -5 $(IO_FAULT_DIR)/$(1).log; exit 1; \
+	fi
+endef
+
+fault-io-rail-drop:
+	@mkdir -p $(IO_FAULT_DIR)
+	@awk '!done && / sg13g2_Filler200 \+/ { done = 1; next } { print }' $(FINAL_DEF) > $(IO_FAULT_DIR)/open_ring.def
+	@awk -F '\t' 'BEGIN { OFS = "\t" } $$1 == "u_pad_dsc_clk" { $$6 = $$6 * 1000 } { print }' \
+	    $(PAD_POWER) > $(IO_FAULT_DIR)/hot_pad.tsv
+	$(call io_fault,open_ring,$(IO_FAULT_DIR)/open_ring.def,$(PAD_POWER),^FAIL io rail drop: ring open on the )
+	$(call io_fault,hot_pad,$(FINAL_DEF),$(IO_FAULT_DIR)/hot_pad.tsv,^FAIL io rail drop: a rail drops more than 1.6%)
+	@rm -f $(IO_FAULT_DIR)/open_ring.def

@@ -160,9 +160,10 @@ IR, VDD         1.6%                   sign-off ir            0.22% (2.67 mV) at
 IR, VSS         1.6%                   sign-off ir            0.30% (3.65 mV) at 67.6 mW;     same                      met
                                                               0.90% (10.84 mV) with the pad
                                                               and strap path
-IR, IO rails    1.6%                   none                   IOVDD and IOVSS not analysed,   handoff/power.txt,        not checked
-                                                              as they feed no logic cell or   notes
-                                                              macro
+IR, IO rails    1.6%                   own io_rail_drop.py    IOVDD 0.011% (0.35 mV), IOVSS   runs/power.rst, section   met, own
+                                       on the DEF and the     0.010% (0.34 mV) at 2.87 mA;    2.6                       estimate
+                                       sign-off's pad power   TopMetal1 bands only; not
+                                                              judged by the sign-off
 Antenna         kit's rules            sign-off antenna       0 nets; output pad inputs not   report.json               met
                                                               checked, a diode at each
 DRC             kit's decks, clean     sign-off drc           0 markers of 863 rules; the     section 1; report.json    met
@@ -244,7 +245,8 @@ not covered by a passing check.
 =============================  ==================================================  ============
 Item                           Figure                                              State
 =============================  ==================================================  ============
-IR of IOVDD and IOVSS          not analysed by the sign-off                        not checked
+IR of IOVDD and IOVSS          not analysed by the sign-off; own estimate 0.011%   own estimate
+                               (runs/power.rst, section 2.6)
 Inside the SRAM macros and     black boxes in the sign-off's DRC and LVS           not checked
 the kit's pad cells
 RTL comparison                 293 of 43,946 compare points rest on random runs    not proved

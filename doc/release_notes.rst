@@ -97,8 +97,10 @@ README's release section names them too.
 * The extraction at the slow and fast corners is the nominal extraction with its
   capacitance scaled by 1.12 and 0.88; resistance stays nominal (Appenzell-BFE
   Hand-off, section 2).
-* IOVDD and IOVSS are not analysed for IR drop, since they feed no logic cell or
-  macro.
+* The sign-off does not analyse IOVDD and IOVSS for IR drop, since they feed no
+  logic cell or macro. An own estimate added after the release and run on its
+  layout gives 0.011% on IOVDD and 0.010% on IOVSS, on the pad ring's TopMetal1
+  bands alone (Supply Feed Points, Pad Paths and Power, section 2.6).
 * The sign-off's RTL comparison rests 293 of 43,946 compare points on 20,000
   random cycles rather than a proof.
 * No ATPG is run, so no pattern set and no fault coverage exist. The scan chains

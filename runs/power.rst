@@ -239,6 +239,37 @@ VDD  2.67            2.10 (vdd_0)     4.77         0.40%  1.6%
 VSS  3.64            7.20 (vss_2)     10.84        0.90%  1.6%
 ===  ==============  ===============  ===========  =====  =====
 
+2.6 IO Rails of the Pad Ring (R13 and REL)
+------------------------------------------
+
+The sign-off analyses VDD and VSS only. IOVDD and IOVSS run round the pad ring
+in bands through every pad, filler and corner cell, and ``make io-rail-drop``
+(``scripts/io_rail_drop.py``) estimates their static drop. Each of the 350 ring
+cells is a node at its centre, joined to its neighbours by the resistance of
+its TopMetal1 bands (0.021 ohm/sq), the one layer that the IO LEF shows
+unbroken in every pad cell (IOVDD 51 um wide, IOVSS 59 um). The other layers of
+the stack are left out, which can only raise the figure. A corner cell counts
+as a band of twice its side. The six pads of each rail hold their node at the
+supply, with the bond pad and the pad cell's own metal left out as in the core's
+grid analysis. Every pad cell draws its whole power from the sign-off's power
+check (``power/instances.tsv``) on IOVDD at 3.3 V and returns it on IOVSS. Some
+of that power comes from VDD in fact, so the load is on the high side.
+
+On R13's DEF and power table, which the release run REL rebuilt unchanged, the
+script gives the figures in the following table.
+
+======  ============  ============  =========  ========  =====  ===============
+Rail    Current (mA)  Ring (ohm)    Drop (mV)  Drop      Limit  Worst node
+======  ============  ============  =========  ========  =====  ===============
+IOVDD   2.87          4.96          0.350      0.011%    1.6%   u_pad_dsc_clk
+IOVSS   2.87          4.28          0.343      0.010%    1.6%   u_pad_dsc_clk
+======  ============  ============  =========  ========  =====  ===============
+
+The dsc_clk pad draws 2.15 mA of the 2.87 mA. ``make fault-io-rail-drop`` shows
+the script failing on a copy of the DEF with one filler cell taken out of the
+ring (``ring open on the east side before u_pad_dsc_ready``) and on a power table
+with the dsc_clk pad at a thousand times its power (9.9% on IOVDD).
+
 3 The Power Figure
 ==================
 
@@ -268,7 +299,8 @@ The difference is 9.49 mW of pad power and 0.01 mW of decap leakage, which the
 IR list also leaves out. Of the pad power, 7.11 mW is in the dsc_clk output pad,
 which switches the 10 pF board load at 57.5 MHz (10 pF x 3.3 V x 3.3 V x 57.5 MHz
 is 6.26 mW), and the 16 dsc_data pads take 2.30 mW together. IOVDD and IOVSS
-are not analysed, since they feed no logic cell or macro.
+are not analysed by the sign-off, since they feed no logic cell or macro; section
+2.6 estimates their drop.
 
 The IR check thus used the right figure for the core supply, but the README
 calls it the workload power. The chip's workload power is 77.96 mW, of which the

@@ -21,18 +21,22 @@ check-layout:
 # ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------
-# Each bad copy must make its own check fail with the message given:
-# name, check, DEF, GDS option, message.
-define layout_fault
-	@$(CHECK_LAYOUT) --only $(2) $(3) $(4) > $(LAYOUT_FAULT_DIR)/$(1).log 2>&1; \
+# A bad input must make its check exit 1 with a line that matches:
+# $(call must_fail,NAME,COMMAND,LOG,PATTERN,CHECK)
+define must_fail
+	@$(2) > $(3) 2>&1; \
 	status=$$?; \
-	if [ $$status -eq 1 ] && grep -q -E '$(5)' $(LAYOUT_FAULT_DIR)/$(1).log; then \
-	    echo "fault $(1): $(2) failed as it must"; \
+	if [ $$status -eq 1 ] && grep -q -E '$(4)' $(3); then \
+	    echo "fault $(1): $(5) failed as it must"; \
 	else \
-	    echo "fault $(1): $(2) did not fail with '$(5)' (exit $$status)"; \
-	    tail -8 $(LAYOUT_FAULT_DIR)/$(1).log; exit 1; \
+	    echo "fault $(1): $(5) did not fail with '$(4)' (exit $$status)"; \
+	    tail -8 $(3); exit 1; \
 	fi
 endef
+
+# Each bad copy must make its own check fail with the message given:
+# name, check, DEF, GDS option, message.
+layout_fault = $(call must_fail,$(1),$(CHECK_LAYOUT) --only $(2) $(3) $(4),$(LAYOUT_FAULT_DIR)/$(1).log,$(5),$(2))
 
 fault-layout:
 	@mkdir -p $(LAYOUT_FAULT_DIR)
@@ -106,16 +110,7 @@ io-rail-drop:
 
 # A ring with one filler cell taken out is open, and the dsc_clk pad at a
 # thousand times its power drops the rails too far.
-define io_fault
-	@$(call io_rail_drop,$(2),$(3),$(IO_FAULT_DIR)/$(1).txt) > $(IO_FAULT_DIR)/$(1).log 2>&1; \
-	status=$$?; \
-	if [ $$status -eq 1 ] && grep -q -E '$(4)' $(IO_FAULT_DIR)/$(1).log; then \
-	    echo "fault $(1): the IO rail drop failed as it must"; \
-	else \
-	    echo "fault $(1): the IO rail drop did not fail with '$(4)' (exit $$status)"; \
-	    tail -5 $(IO_FAULT_DIR)/$(1).log; exit 1; \
-	fi
-endef
+io_fault = $(call must_fail,$(1),$(call io_rail_drop,$(2),$(3),$(IO_FAULT_DIR)/$(1).txt),$(IO_FAULT_DIR)/$(1).log,$(4),the IO rail drop)
 
 fault-io-rail-drop:
 	@mkdir -p $(IO_FAULT_DIR)

@@ -28,10 +28,16 @@ The following sequence brings the chip from power-up to its first descriptors.
 1. Run clk and pix_clk, and hold rst_n low for at least 100 ns.
 2. Release rst_n. Wait 200 ns before the first SPI transfer, and keep pix_fval low
    for at least four pix_clk cycles after the release.
-3. Read ID (0xBFE1) and EXT_DIRS over SPI.
+3. Read ID and EXT_DIRS over SPI. ID reads 0xBFE1 on revision 1.0 and 0xBFE2 on
+   revision 1.1.
 4. Write THRESH, then IRQ_MASK.
 5. Start the sensor. The first frame whose pix_fval rises after the reset is
    processed, and its descriptors leave on the descriptor port as blobs close.
+
+On revision 1.1 the host can take the end of each frame as an interrupt. It sets
+IRQ_MASK bit 7 in step 4, and when irq rises with FRAME_DONE (STATUS bit 7) set,
+it clears the flag by writing 0x0080 to STATUS. On revision 1.0 a frame end can
+only be seen by polling FRAME_COUNT or FRAME_BUSY.
 
 Memory BIST is run with CORE_RST and PIX_RST both set: write CTRL = 0x0003, then
 CTRL = 0x0007 to start, wait for BIST_DONE (about 45 us), read BIST_FAIL, and

@@ -90,22 +90,27 @@ after rst_n rises. spi_miso is 0 outside a read's data bits.
 ===========
 
 Registers are 16 bits wide. Reserved bits read 0 and ignore writes. Reads of
-unlisted addresses return 0. The registers are listed in the following table.
+unlisted addresses return 0.
 
-=======  ============  ======  =========  ==========================================
-Address  Name          Access  Reset      Content
-=======  ============  ======  =========  ==========================================
-0x00     ID            R       0xBFE1     Identification
-0x01     CTRL          RW      0x0000     Control, below
-0x02     THRESH        RW      0x0200     [9:0] foreground threshold
-0x03     STATUS        R/W1C   0x0000     Sticky status, below; writing 1 clears
-0x04     IRQ_MASK      RW      0x0000     Bit n enables STATUS bit n onto irq
-0x05     LINE_CYCLES   R/W     0x0000     Largest line cycle count; any write clears
-0x06     FRAME_COUNT   R       0x0000     Frames completed since reset (wraps)
-0x07     BLOB_COUNT    R       0x0000     Descriptors passed to the port (wraps)
-0x08     BIST_FAIL     R       0x0000     [12:0] fail flag per macro, from the last test
-0x09     EXT_DIRS      R       6          Number of extent directions
-=======  ============  ======  =========  ==========================================
+The chip has two revisions, 1.0 and 1.1, which software tells apart by ID.
+Revision 1.1 adds the frame-end flag FRAME_DONE to STATUS and its enable bit to
+IRQ_MASK. Where the revisions differ, the tables give the value of 1.1 with that
+of 1.0 beside it. The registers are listed in the following table.
+
+=======  ============  ======  ====================  ==========================================
+Address  Name          Access  Reset                 Content
+=======  ============  ======  ====================  ==========================================
+0x00     ID            R       0xBFE2 (1.0: 0xBFE1)  Identification
+0x01     CTRL          RW      0x0000                Control, below
+0x02     THRESH        RW      0x0200                [9:0] foreground threshold
+0x03     STATUS        R/W1C   0x0000                Sticky status, below; writing 1 clears
+0x04     IRQ_MASK      RW      0x0000                Bit n enables STATUS bit n onto irq
+0x05     LINE_CYCLES   R/W     0x0000                Largest line cycle count; any write clears
+0x06     FRAME_COUNT   R       0x0000                Frames completed since reset (wraps)
+0x07     BLOB_COUNT    R       0x0000                Descriptors passed to the port (wraps)
+0x08     BIST_FAIL     R       0x0000                [12:0] fail flag per macro, from the last test
+0x09     EXT_DIRS      R       6                     Number of extent directions
+=======  ============  ======  ====================  ==========================================
 
 CTRL bits are given in the following table.
 
@@ -120,8 +125,9 @@ Bit    Name          Function
                      buffers, 12 parent table (13 to 15 select none)
 =====  ============  ==========================================================
 
-STATUS bits are given in the following table. Bits 0 to 6 are sticky and are
-cleared by writing 1. Bits 8 and 9 show live state and ignore writes.
+STATUS bits are given in the following table. Bits 0 to 7 (1.0: bits 0 to 6) are
+sticky and are cleared by writing 1. Bits 8 and 9 show live state and ignore
+writes.
 
 =====  ============  ==========================================================
 Bit    Name          Set when
@@ -133,12 +139,15 @@ Bit    Name          Set when
 4      BIST_REFUSED  BIST was started while not in software reset
 5      BIST_DONE     A BIST run ended
 6      BIST_FAILED   A BIST run ended with a fail flag set
+7      FRAME_DONE    The core completed a frame, in the cycle in which FRAME_COUNT
+                     advances (1.0: reserved)
 8      FRAME_BUSY    A frame is open in the core (read only)
 9      BIST_BUSY     BIST is running (read only)
 =====  ============  ==========================================================
 
-irq is 1 while (STATUS & IRQ_MASK) has a bit set. IRQ_MASK has bits 0 to 6, 8 and
-9, so the live bits can raise irq too.
+irq is 1 while (STATUS & IRQ_MASK) has a bit set. IRQ_MASK has bits 0 to 9 (1.0:
+bits 0 to 6, 8 and 9), so the live bits can raise irq too, and in 1.1 so can the
+end of a frame.
 
 4 Descriptor Format
 ===================
@@ -168,7 +177,7 @@ Word     Field       Content
 =====================
 
 Where two requests meet on one address or resource, the outcome is given in the
-following table.
+following table. Rows marked (1.1) apply to revision 1.1 only.
 
 =========================================  ============================================
 Case                                       Outcome
@@ -183,10 +192,22 @@ A merge and a close of one label           Cannot occur: a label closes only at 
 Free of a closed label and a new run       The label is free only after its record is
                                            read; a new run takes another label
 SPI write to THRESH during a frame         Takes effect at the next frame start
-SPI write of CORE_RST or PIX_RST during a  Takes effect at once; the open frame is
-frame                                      discarded
+SPI write of CORE_RST during a frame       Takes effect at once; the open frame is
+                                           discarded
+SPI write of PIX_RST during a frame        Takes effect at once in the pixel front
+                                           end. The core ends the open frame at the
+                                           next frame start, as after PIX_OVF, and
+                                           counts it in FRAME_COUNT (1.1: and sets
+                                           FRAME_DONE)
 STATUS write-1 clear and a new event on    The bit stays set
 the same bit in one cycle
+STATUS write-1 clear of FRAME_DONE and a   FRAME_DONE stays set and FRAME_COUNT
+frame end in one cycle (1.1)               advances
+Frame end while rst_n is low or CORE_RST   Cannot occur. No frame completes while the
+is 1 (1.1)                                 core is held in reset, so FRAME_COUNT does
+                                           not advance and FRAME_DONE is not set
+rst_n, CORE_RST or PIX_RST while           rst_n clears FRAME_DONE with the rest of
+FRAME_DONE is set (1.1)                    STATUS. CORE_RST and PIX_RST leave it set
 LINE_CYCLES write and a line end in one    The line's count is lost; the register
 cycle                                      reads 0
 SPI read of a register that changes        Returns the value before or after the

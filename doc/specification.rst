@@ -25,6 +25,11 @@ implemented flat in IHP SG13G2 with 13 SRAM macros and 66 pads at a core clock o
 specification (Appenzell-BFE Interface Specification). This document gives the
 function, the clocking and resets, the memories, the throughput and the floorplan.
 
+Revision 1.1, a metal-only change of the release 1.0 layout, adds a sticky
+frame-end flag, FRAME_DONE (STATUS bit 7), with its enable in IRQ_MASK bit 7, and
+reads 0xBFE2 from ID. The interface specification, section 3, gives the registers
+of both revisions.
+
 1.1 Units
 ---------
 

@@ -270,7 +270,8 @@ Step  Action
 ====  =========================================================================
 1     Run clk and pix_clk, hold rst_n low for at least 100 ns, release it and
       wait 200 ns.
-2     Read ID (0x00), which gives 0xBFE1.
+2     Read ID (0x00), which gives 0xBFE1 on revision 1.0 and 0xBFE2 on
+      revision 1.1.
 3     Write IRQ_MASK (0x04) = 0x0020, so that BIST_DONE raises irq.
 4     Write CTRL (0x01) = 0x0003 (CORE_RST and PIX_RST).
 5     Write CTRL = 0x0007 (BIST_START). A start outside the software resets

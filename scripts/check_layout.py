@@ -769,9 +769,14 @@ def farthest(pieces, centres, height):
     return worst, where
 
 
-def check_spares(layout, masters, flow):
+def check_spares(layout, masters, flow, used=()):
     scale = layout.scale
     centres, broken = spare_groups(layout, masters, flow)
+    taken = sorted({int(re.match(r"^spare_(\d+)_", name)[1]) for name in used})
+    if taken:
+        note(f"spares: {len(taken)} groups with cells in use are left out: {' '.join(map(str, taken))}")
+        for group in taken:
+            centres.pop(group, None)
     for group, kinds in broken[:SHOWN]:
         note(f"spares: group {group} holds {' '.join(kinds) or 'nothing'}")
     verdict("spare groups", f"{len(centres)} whole",
@@ -885,6 +890,7 @@ def main():
     parser.add_argument("--only", help=f"comma-separated checks out of {', '.join(CHECKS)}")
     parser.add_argument("--settings", default="flow/settings.mk", help="flow settings (make syntax)")
     parser.add_argument("--backend", default="flow/backend.mk", help="back-end settings (make syntax)")
+    parser.add_argument("--used-spares", help="file of spare cells in use, one a line, whose groups do not count")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -933,7 +939,13 @@ def main():
     if "decap" in chosen:
         check_decap(layout, masters, flow)
     if "spares" in chosen:
-        check_spares(layout, masters, flow)
+        used = []
+        if arguments.used_spares:
+            with open(arguments.used_spares) as handle:
+                used = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+            if not used:
+                raise ParseError(f"{arguments.used_spares} names no spare cell")
+        check_spares(layout, masters, flow, used)
 
     failed = results.count(False)
     print(f"check_layout: {len(results)} checks, {failed} failed, {time.time() - start:.1f} s")

@@ -15,7 +15,8 @@ CHECK_LAYOUT     := python3 scripts/check_layout.py
 # ------------------------------------------------------------------------------
 check-layout:
 	@mkdir -p $(LAYOUT_CHECK_DIR)
-	@$(CHECK_LAYOUT) $(FINAL_DEF) --gds $(CHIP_GDS) > $(LAYOUT_CHECK_DIR)/layout.log 2>&1; \
+	@$(CHECK_LAYOUT) $(FINAL_DEF) --gds $(CHIP_GDS) $(if $(USED_SPARES),--used-spares $(USED_SPARES)) \
+	    > $(LAYOUT_CHECK_DIR)/layout.log 2>&1; \
 	status=$$?; cat $(LAYOUT_CHECK_DIR)/layout.log; exit $$status
 
 # ------------------------------------------------------------------------------

@@ -78,6 +78,7 @@ fault-reset-x:
 # Test views: chain description, capture, timed shift and capture, BIST
 # ==============================================================================
 HANDOFF_DIR      ?= $(BUILD)/handoff
+SCAN_CHAINS_FILE ?= handoff/scan_chains.txt
 REGISTER_RECORD  ?= $(BUILD)/synth/registers.tsv
 SDF_DIR          ?= $(BUILD)/sdf
 CAPTURE_PATTERNS ?= 8
@@ -97,11 +98,11 @@ scan-chains:
 
 # The committed description must be the one that the routed design gives.
 check-scan-chains: scan-chains
-	@if diff -q handoff/scan_chains.txt $(HANDOFF_DIR)/scan_chains.txt > /dev/null; then \
-	    echo "scan chains: handoff/scan_chains.txt is current"; \
+	@if diff -q $(SCAN_CHAINS_FILE) $(HANDOFF_DIR)/scan_chains.txt > /dev/null; then \
+	    echo "scan chains: $(SCAN_CHAINS_FILE) is current"; \
 	else \
-	    diff handoff/scan_chains.txt $(HANDOFF_DIR)/scan_chains.txt | head -20; \
-	    echo "FAIL scan chains: handoff/scan_chains.txt differs from the routed design, make scan-chains and copy it"; \
+	    diff $(SCAN_CHAINS_FILE) $(HANDOFF_DIR)/scan_chains.txt | head -20; \
+	    echo "FAIL scan chains: $(SCAN_CHAINS_FILE) differs from the routed design, make scan-chains and copy it"; \
 	    exit 1; \
 	fi
 

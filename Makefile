@@ -141,7 +141,7 @@ FORCE:
 # ------------------------------------------------------------------------------
 # Vectors of the testbench from the reference model
 # ------------------------------------------------------------------------------
-.PHONY: vectors cases ci ci-model ci-vectors ci-signoff ci-early ci-floorplan ci-fault
+.PHONY: vectors cases ci ci-model ci-vectors ci-signoff ci-early ci-floorplan ci-fault ci-signoff-eco1 ci-early-eco1
 
 cases:
 	python3 tests/cases/make_cases.py
@@ -168,6 +168,8 @@ ci:
 	@$(call CI_RECORD,early,$(MAKE) --no-print-directory ci-early)
 	@$(call CI_RECORD,floorplan,$(MAKE) --no-print-directory ci-floorplan)
 	@$(call CI_RECORD,floorplan_fault,$(MAKE) --no-print-directory ci-fault)
+	@$(call CI_RECORD,signoff_eco1,$(MAKE) --no-print-directory ci-signoff-eco1)
+	@$(call CI_RECORD,early_eco1,$(MAKE) --no-print-directory ci-early-eco1)
 	@passed=$$(grep -c " PASS$$" $(CI_DIR)/results); failed=$$(grep -c " FAIL$$" $(CI_DIR)/results); \
 	grep " FAIL$$" $(CI_DIR)/results | while read name verdict; do echo "--- $$name"; tail -15 $(CI_DIR)/$$name.log; done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -189,6 +191,14 @@ ci-signoff:
 
 ci-early: $(STAGE_DIR)/5_place.odb
 	signoff run signoff/bfe_chip.toml --early $(STAGE_DIR)/5_place.def --out $(CI_DIR)/early
+
+# Engineering change 1: the patched bench on the patched RTL, and the early
+# check on the change's routed DEF, which takes the release's flow to its end.
+ci-signoff-eco1: eco1-tree
+	signoff run signoff/bfe_chip_eco1.toml --only lock,design,bench --out $(CI_DIR)/signoff_eco1
+
+ci-early-eco1: eco1
+	signoff run signoff/bfe_chip_eco1.toml --early $(ECO1_STAGE)/final.def --out $(CI_DIR)/early_eco1
 
 ci-floorplan: $(STAGE_DIR)/5_place.odb
 	python3 scripts/check_floorplan.py $(STAGE_DIR)/5_place.def
@@ -230,12 +240,15 @@ include scripts/sim_checks.mk
 include scripts/layout_checks.mk
 include tests/proofs/proofs.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 # The whole sign-off on the merged GDS, then the project's own checks of the
-# routed design, each of which must also fail on its bad input.
+# routed design, each of which must also fail on its bad input. Engineering
+# change 1 follows on the release's database, with its own sign-off and checks.
 signoff: gds
 	signoff run signoff/bfe_chip.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory signoff-eco1
 
 # Every check runs, and the target fails if any of them did.
 own-checks:

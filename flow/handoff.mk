@@ -17,7 +17,7 @@ HANDOFF_RUN     ?= $(notdir $(BUILD))
 ifeq ($(origin HANDOFF_COMMIT),undefined)
 HANDOFF_COMMIT  := $(shell git rev-parse --short HEAD 2>/dev/null)
 endif
-HANDOFF_KEPT    := handoff
+HANDOFF_KEPT    ?= handoff
 HANDOFF_MISSING ?=
 
 $(STAGE_DIR)/10_eco.v $(STAGE_DIR)/10_eco.spef: $(STAGE_DIR)/10_eco.odb ;
@@ -113,6 +113,13 @@ $(call in_handoff,$(handoff_constraints) $(DESIGN_TOP)_pg.v $(DESIGN_TOP).lef $(
 	    $(call run_pnr,flow/handoff_views.tcl,$(HANDOFF_LOGS)/views.log) \
 	    || { tail -20 $(HANDOFF_LOGS)/views.log; exit 1; }
 	@grep "^handoff:" $(HANDOFF_LOGS)/views.log
+ifneq ($(HANDOFF_USED_SPARES),)
+	@awk -F, -v OFS=, 'NR == FNR { used[$$1] = 1; next } /^#/ { print; next } !header { header = 1; \
+	    print $$0, "in_use"; next } { print $$0, ($$3 in used ? "yes" : "no") }' \
+	    $(HANDOFF_USED_SPARES) $(HANDOFF_DIR)/spares.csv \
+	    > $(HANDOFF_DIR)/spares.csv.marked && mv $(HANDOFF_DIR)/spares.csv.marked $(HANDOFF_DIR)/spares.csv
+	@echo "handoff: $$(grep -c ',yes$$' $(HANDOFF_DIR)/spares.csv) spare cells marked in use"
+endif
 
 # ------------------------------------------------------------------------------
 # Timing models, one session each

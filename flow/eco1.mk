@@ -14,12 +14,14 @@ ECO1_JSON    := $(ECO1_DIR)/design.json
 ECO1_EDITS   := $(ECO1_DIR)/edits.tcl
 ECO1_MAP     := $(ECO1_DIR)/spare_map.rpt
 ECO1_USED    := $(ECO1_DIR)/spares_used.txt
+ECO1_RENAMED := $(ECO1_DIR)/renamed_registers.tsv
 ECO1_NETLIST := $(ECO1_FLOW)/synth/$(DESIGN_TOP).v
 ECO1_SIGNOFF ?= build/signoff_eco1
 ECO1_STITCH  := u_core.u_spi.status[7]=u_core.u_spi.status[5]
 ECO1_HELD    := scan_en=0 test_mode=0
 
-.PHONY: eco1 eco1-tree eco1-synth eco1-gds eco1-compare fault-eco1-compare signoff-eco1 own-checks-eco1 handoff-eco1
+.PHONY: eco1 eco1-tree eco1-synth eco1-gds eco1-compare fault-eco1-compare signoff-eco1 own-checks-eco1 handoff-eco1 \
+        eco1-paths
 
 eco1: $(ECO1_STAGE)/final.def
 
@@ -61,7 +63,7 @@ $(ECO1_DIR)/map.sum: $(ECO1_NETLIST) $(STAGE_DIR)/10_eco.odb $(FINAL_DEF) script
 $(ECO1_EDITS): $(ECO1_DIR)/map.sum
 	@python3 scripts/eco_map.py --old $(STAGE_DIR)/10_eco.v --def $(FINAL_DEF) --new $(ECO1_NETLIST) \
 	    --lib $(LIB_SLOW) --spares $(REPORT_DIR)/spares.csv --hold $(ECO1_HELD) --stitch '$(ECO1_STITCH)' \
-	    --edits $@ --report $(ECO1_MAP) || { rm -f $@; exit 1; }
+	    --edits $@ --report $(ECO1_MAP) --renamed $(ECO1_RENAMED) || { rm -f $@; exit 1; }
 	@awk '/^spare_/ { print $$1 }' $(ECO1_MAP) > $(ECO1_USED)
 
 # ------------------------------------------------------------------------------
@@ -141,6 +143,7 @@ ECO1_CHECKS = $(MAKE) --no-print-directory -C $(ECO1_TREE) -k BUILD=$(abspath $(
     NETLIST_ROUTED=$(abspath $(ECO1_STAGE)/11_eco1.v) DEF_ROUTED=$(abspath $(ECO1_STAGE)/11_eco1.def) \
     DB_ROUTED=$(abspath $(ECO1_STAGE)/11_eco1.odb) SPEF_ROUTED=$(abspath $(ECO1_STAGE)/11_eco1.spef) \
     SIGNOFF_DIR=$(abspath $(ECO1_SIGNOFF)) USED_SPARES=$(abspath $(ECO1_USED)) \
+    RENAMED_REGISTERS=$(abspath $(ECO1_RENAMED)) \
     SCAN_CHAINS_FILE=$(abspath handoff/1.1/scan_chains.txt)
 
 comma := ,
@@ -163,3 +166,13 @@ handoff-eco1: $(ECO1_STAGE)/final.def
 	    HANDOFF_GDS=$(ECO1_FLOW)/$(DESIGN_TOP).gds HANDOFF_DIR=$(ECO1_FLOW)/handoff HANDOFF_KEPT=handoff/1.1 \
 	    NETLIST_ROUTED=$(ECO1_STAGE)/11_eco1.v DEF_ROUTED=$(ECO1_STAGE)/11_eco1.def SIGNOFF_DIR=$(ECO1_SIGNOFF) \
 	    HANDOFF_USED_SPARES=$(ECO1_USED) HANDOFF_RUN=$(ECO1_RUN)
+
+# ------------------------------------------------------------------------------
+# Worst paths through the new logic, on the sign-off's extraction
+# ------------------------------------------------------------------------------
+eco1-paths: $(ECO1_STAGE)/11_eco1.odb
+	@test -f $(ECO1_SIGNOFF)/parasitics/slow_1p08V_125C.spef || { echo "eco1-paths: no sign-off parasitics in $(ECO1_SIGNOFF)"; exit 1; }
+	@STAGE_DIR=$(ECO1_STAGE) ECO1_SPEF_DIR=$(ECO1_SIGNOFF)/parasitics ECO1_PATHS=$(ECO1_REPORTS)/eco1_paths.rpt \
+	    $(call run_pnr,flow/eco1_paths.tcl,$(ECO1_FLOW)/logs/eco1_paths.log) \
+	    || { tail -20 $(ECO1_FLOW)/logs/eco1_paths.log; exit 1; }
+	@grep "^eco1 paths:" $(ECO1_FLOW)/logs/eco1_paths.log

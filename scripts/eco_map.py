@@ -714,6 +714,7 @@ def main():
                         help="least distance in um between the centres of two groups put to use")
     parser.add_argument("--edits", required=True, help="Tcl edits for the layout")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--renamed", help="file of spare cells that now hold a register, as CELL<tab>REGISTER")
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -815,11 +816,13 @@ def main():
             continue
         options = [(patch.cost(patch.from_new_net(d_net), False, {}), "whole", patch.from_new_net(d_net))]
         if name in changed:
+            # The old next state is taken from the net on the register's D pin
+            # itself, so that a hold cell in front of it stays in the path and
+            # keeps a load.
             old_net_d = old.insts[name][1]["D"]
             old_word = old_values[old_net_d]
             old_leaf = ("leaf", old_word)
-            patch.index[key_of(old_word)].append(old_net_d)
-            patch.added_loads[old_net_d] -= 1
+            patch.known[key_of(old_word)] = ("old", old_net_d)
             for kind in ("and", "or"):
                 if kind == "and" and np.any(word & ~old_word):
                     continue
@@ -1004,6 +1007,11 @@ def main():
         handle.write("# Written by scripts/eco_map.py; do not edit by hand.\n")
         for edit in edits:
             handle.write(" ".join(tcl_word(word) for word in edit) + "\n")
+    if args.renamed:
+        with open(args.renamed, "w") as handle:
+            handle.write("# Written by scripts/eco_map.py: spare cells that hold a register of the patched RTL\n")
+            for name in added:
+                handle.write(f"{flop_of[name]['inst']}\t{name}\n")
     with open(args.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report[:12]))

@@ -77,6 +77,17 @@ def prepare(arguments):
                 stale.unlink()
     (out / "capture.json").unlink(missing_ok=True)
 
+    # Cells that hold a register of the RTL under another name, such as a
+    # spare flip-flop that a change put to use
+    renamed = {}
+    if arguments.renamed:
+        for line in Path(arguments.renamed).read_text().splitlines():
+            if line and not line.startswith("#"):
+                cell, register = line.split("\t")
+                renamed[cell] = register
+        if not renamed:
+            raise NetlistError(f"{arguments.renamed} names no cell")
+
     netlist = Netlist(arguments.netlist)
     tracer, chains = trace_chains(netlist)
     length = max(sum(element["kind"] == "scan_flop" for element in chain["elements"]) for chain in chains) + 2
@@ -109,7 +120,8 @@ def prepare(arguments):
             kind = model.kinds[index]
             if kind == "latch":
                 continue
-            polarity = stored_inverted(element["instance"], netlist.cells[element["instance"]][0])
+            register_name = renamed.get(element["instance"], element["instance"])
+            polarity = stored_inverted(register_name, netlist.cells[element["instance"]][0])
             states = []
             for pattern in range(patterns):
                 label = int(loaded[pattern][index])
@@ -117,7 +129,8 @@ def prepare(arguments):
                     raise NetlistError(f"chain {chain['index']}: {element['instance']} is not loaded before "
                                        f"capture {pattern}")
                 states.append(streams[chain["index"]][label] ^ element["inverted"] ^ polarity if label >= 0 else 0)
-            registers.append({"instance": element["instance"], "chain": chain["index"], "index": index,
+            registers.append({"instance": element["instance"], "register": register_name,
+                              "chain": chain["index"], "index": index,
                               "inverted": element["inverted"] ^ polarity, "polarity": polarity, "edge": kind,
                               "states": states})
             if kind == "falling":
@@ -166,9 +179,9 @@ def prepare(arguments):
     if arguments.registers:
         kept, unused = read_record(arguments.registers)
         for register in registers:
-            recorded = kept.get(register["instance"])
+            recorded = kept.get(register["register"])
             if recorded is None:
-                raise NetlistError(f"{register['instance']} is not kept in {arguments.registers}")
+                raise NetlistError(f"{register['register']} is not kept in {arguments.registers}")
             if recorded != register["polarity"]:
                 raise NetlistError(f"{register['instance']}: the record and the name disagree on its polarity")
 
@@ -176,12 +189,12 @@ def prepare(arguments):
     # synthesis removed as unused get random values, since an unknown one would spread through
     # the RTL's arithmetic.
     count = len(registers)
-    loaded_names = [rtl_name(register["instance"]) for register in registers] + unused
+    loaded_names = [rtl_name(register["register"]) for register in registers] + unused
     lines = [f"localparam int REGISTERS = {count};", f"localparam int LOADED = {len(loaded_names)};", ""]
     lines += rtl_force_lines + ["", f"task automatic load_state(input logic [{len(loaded_names) - 1}:0] state);"]
     lines += [f"  u_chip.{name} = state[{number}];" for number, name in enumerate(loaded_names)]
     lines += ["endtask", "", f"task automatic read_state(output logic [{count - 1}:0] state);"]
-    lines += [f"  state[{number}] = u_chip.{rtl_name(register['instance'])};"
+    lines += [f"  state[{number}] = u_chip.{rtl_name(register['register'])};"
               for number, register in enumerate(registers)]
     lines.append("endtask")
     (out / "rtl" / "capture_registers.svh").write_text("\n".join(lines) + "\n")
@@ -354,6 +367,7 @@ def main():
     first.add_argument("--patterns", type=int, default=8)
     first.add_argument("--seed", type=int, default=1)
     first.add_argument("--registers", help="register record of the synthesis")
+    first.add_argument("--renamed", help="cells that hold a register under another name, as CELL<tab>REGISTER lines")
     first.add_argument("--input-ns", type=float)
     first.add_argument("--strobe-ns", type=float)
     second = steps.add_parser("check")

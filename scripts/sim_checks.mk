@@ -113,7 +113,8 @@ check-scan-chains: scan-chains
 # run is run_sim or a timed one; the RTL's next state is always zero-delay.
 capture_gate_run = $(call run_sim,$(1)/gate,files.f,scan_capture_tb,sim.log)
 scan_capture_steps = python3 scripts/scan_capture.py prepare --netlist $(1) --out $(2) --pdk-root $(PDK_ROOT) \
-        --patterns $(CAPTURE_PATTERNS) $(if $(wildcard $(REGISTER_RECORD)),--registers $(REGISTER_RECORD)) $(3) \
+        --patterns $(CAPTURE_PATTERNS) $(if $(wildcard $(REGISTER_RECORD)),--registers $(REGISTER_RECORD)) \
+        $(if $(RENAMED_REGISTERS),--renamed $(RENAMED_REGISTERS)) $(3) \
     && { $(4) || { echo "FAIL scan capture: simulator error, see $(2)/gate/sim.log"; tail -5 $(2)/gate/sim.log; exit 1; }; } \
     && { $(call run_sim,$(2)/rtl,files.f,scan_capture_rtl_tb,sim.log) \
          || { echo "FAIL scan capture: RTL simulator error, see $(2)/rtl/sim.log"; tail -5 $(2)/rtl/sim.log; exit 1; }; } \

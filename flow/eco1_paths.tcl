@@ -10,12 +10,9 @@ add_test_modes
 
 # The sign-off's own extraction of the change's layout, one file a corner
 foreach corner {slow fast} name {slow_1p08V_125C fast_1p32V_m40C} {
-    set spef $::env(ECO1_SPEF_DIR)/$name.spef
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
     foreach scene [list $corner bist_$corner scan_$corner] {
-        read_spef -corner $scene $spef
+        read_spef -corner $scene $::env(ECO1_SPEF_DIR)/$name.spef
     }
-    sta::set_path_divider /
 }
 report_mode_slack "eco1 paths"
 

@@ -67,3 +67,32 @@ No.  Failing case                                Severity  Fix                  
      the earlier one's write edge                          edges is reserved; rule in section 7.2      model's cycle model; bank unit
                                                                                                        tests with random gaps
 ===  ==========================================  ========  ==========================================  ====================================
+
+3 Engineering Change 1
+======================
+
+The change of release 1.1 (Appenzell-BFE Blob-Feature Engine Specification,
+section 1, and the interface specification, section 3) was reviewed in the same
+way before its patch was written, against the requirements and release 1.0's
+netlist, spare groups and chain description. Its findings are given in the
+following table. The runs named are recorded in ``runs/eco1.rst``.
+
+===  ==========================================  ========  ==========================================  ====================================
+No.  Failing case                                Severity  Fix                                         Covered by
+===  ==========================================  ========  ==========================================  ====================================
+E1   irq_mask[7] already stands in the netlist,  medium    Connect the data input of the existing      Sign-off equiv of the change's
+     read at 0x04 with its data input at 0. A              irq_mask[7] to wr_data_hold[7]; it keeps    netlist against the resynthesized
+     second register for bit 7 leaves that one             its name, clock gate, reset and chain       patched RTL (runs E1, E2); bench
+     at 0 after a write of 0x0080, and                     place                                       run frame_done (IRQ_MASK bit 7
+     equivalence fails                                                                                 written and read back)
+E2   Stitching the new registers into chain 1    low       FRAME_DONE alone, stitched into chain 2     Chain description of 1.1 (chain 2
+     makes it 1,699 long, two over the load                after status[5]: every chain stays at       at 1,697); own scan shift and
+     length of the test note                               most 1,697                                  capture checks on the change's
+                                                                                                       netlist, also timed at both corners
+E3   The plan counted 20 spare cells of 2,128,   low       The new logic on NAND2, NOR2 and            Sign-off electrical (fanout) and
+     but 532 are ties and 266 clock gates; the             inverters of nearby groups (about 23 gates  slack in every mode on the change's
+     16th nearest group is 311 um away, and a              in the plan); nets that gain a load stay    layout; own spare reach with the
+     spare flip-flop's reset is tied low                   within a fanout of 8, a spare buffer        used groups left out; bench run
+                                                           splitting where needed; the flip-flop's     frame_done (each reset with
+                                                           reset moves to the register block's reset   FRAME_DONE set)
+===  ==========================================  ========  ==========================================  ====================================

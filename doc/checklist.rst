@@ -39,7 +39,7 @@ merged GDS with 0 markers, so the slit rule (Slt.c) that run R12 failed at its
 ``check-scan-chains`` failed, because the committed chain description was still
 R12's. ``make handoff`` then wrote R13's, and ``check-scan-chains`` passed.
 
-Release 1.0 is commit 86a033d (tag ``v1.0``). The release run REL ran ``make
+Release 1.0 is commit 86a033d, which carries no tag. The release run REL ran ``make
 signoff SIGNOFF_FLAGS=--release`` in a clean checkout of it with an empty
 ``build/``, and rebuilt R13's layout exactly: the netlists, database and DEF are
 equal to R13's byte for byte and the GDS is equal but for its dates. Its

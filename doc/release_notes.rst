@@ -10,7 +10,7 @@ Appenzell-BFE Release 1.0 Notes
 1 Release
 =========
 
-Release 1.0 of ``bfe_chip`` is commit 86a033d, tagged ``v1.0``. Its figures come
+Release 1.0 of ``bfe_chip`` is commit 86a033d. Its figures come
 from the release run REL, in which a clean checkout of that commit, with an empty
 ``build/``, ran ``make signoff SIGNOFF_FLAGS=--release``: the flow from synthesis
 to the merged GDS, the whole sign-off with the release bars in the functional,

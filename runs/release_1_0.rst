@@ -10,7 +10,7 @@ Run REL: Sign-off of Release 1.0
 1 Run
 =====
 
-Release 1.0 is commit 86a033d, tagged ``v1.0``. The release run REL cloned the
+Release 1.0 is commit 86a033d. The release run REL cloned the
 repository at that commit into a new folder beside the project's own, linked its
 ``build/`` to a new empty folder under ``/var/cache``, and ran::
 

@@ -32,7 +32,7 @@ R9   R8 + hold causes    ECO        +0.252    0.000     +0.092     0         758
 R10  2ab2912             ECO        +0.186    0.000     +0.090     0         0    64,962  1,593,370     closure.rst
 R12  00fd566             ECO        +0.267    0.000     +0.083     0         0    64,962  1,595,086     closure.rst
 R13  dadd160             ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     closure.rst
-REL  86a033d (v1.0)      ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     release_1_0.rst
+REL  86a033d             ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     release_1_0.rst
 ===  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment

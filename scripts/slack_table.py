@@ -9,7 +9,7 @@ import json
 import re
 import sys
 
-KINDS = ("setup", "hold", "recovery", "removal")
+KINDS = ("setup", "hold", "output_setup", "output_hold", "recovery", "removal")
 
 
 def slacks(path):
@@ -38,14 +38,14 @@ def main():
     if set(before) != set(after):
         raise SystemExit("slack_table: the two runs timed other modes, corners or checks")
 
-    rule = f"{'=' * 5}  {'=' * 16}  {'=' * 8}  {'=' * 10}  {'=' * 10}  {'=' * 8}"
+    rule = f"{'=' * 5}  {'=' * 16}  {'=' * 12}  {'=' * 10}  {'=' * 10}  {'=' * 8}"
     print(rule)
-    print(f"{'Mode':<5}  {'Corner':<16}  {'Check':<8}  {arguments.names[0]:>10}  {arguments.names[1]:>10}  {'Change':>8}")
+    print(f"{'Mode':<5}  {'Corner':<16}  {'Check':<12}  {arguments.names[0]:>10}  {arguments.names[1]:>10}  {'Change':>8}")
     print(rule)
     for key in sorted(before, key=lambda key: (key[0], key[1], KINDS.index(key[2]))):
         mode, corner, kind = key
         change = after[key] - before[key]
-        print(f"{mode:<5}  {corner:<16}  {kind:<8}  {before[key]:10.3f}  {after[key]:10.3f}  {change:+8.3f}")
+        print(f"{mode:<5}  {corner:<16}  {kind:<12}  {before[key]:10.3f}  {after[key]:10.3f}  {change:+8.3f}")
     print(rule)
     return 0
 

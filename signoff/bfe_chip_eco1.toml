@@ -199,6 +199,28 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 # ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------
+# Faults in the new logic of the register block, each planted in the patched
+# RTL of the copy; the patched bench must fail on every one.
+[[fault]]
+name   = "frame_done_never_set"
+build  = "python3 tests/faults/eco1_rtl.py $build/eco1/tree/rtl/spi_regs.sv never_set"
+fails  = "bench"
+
+[[fault]]
+name   = "frame_done_clear_wins"
+build  = "python3 tests/faults/eco1_rtl.py $build/eco1/tree/rtl/spi_regs.sv clear_wins"
+fails  = "bench"
+
+[[fault]]
+name   = "frame_done_not_sticky"
+build  = "python3 tests/faults/eco1_rtl.py $build/eco1/tree/rtl/spi_regs.sv not_sticky"
+fails  = "bench"
+
+[[fault]]
+name   = "irq_mask_bit7_fixed"
+build  = "python3 tests/faults/eco1_rtl.py $build/eco1/tree/rtl/spi_regs.sv mask_fixed"
+fails  = "bench"
+
 [[fault]]
 name    = "cell_in_keepout"
 build   = "python3 tests/faults/cell_in_keepout.py build/flow/pnr/5_place.def"

@@ -138,8 +138,10 @@ fault-eco1-compare: eco1-gds
 # Sign-off of the change and its own checks
 # ------------------------------------------------------------------------------
 # The own checks run in the patched tree, so that its testbenches and scripts
-# expect revision 1.1, on the change's layout and netlist.
-ECO1_CHECKS = $(MAKE) --no-print-directory -C $(ECO1_TREE) -k BUILD=$(abspath $(ECO1_FLOW)) \
+# expect revision 1.1, on the change's layout and netlist. Variables given to
+# this make are kept from the tree's nested makes, where a relative BUILD from
+# the command line would win over the one below.
+ECO1_CHECKS = MAKEFLAGS= $(MAKE) --no-print-directory -C $(ECO1_TREE) -k BUILD=$(abspath $(ECO1_FLOW)) \
     NETLIST_ROUTED=$(abspath $(ECO1_STAGE)/11_eco1.v) DEF_ROUTED=$(abspath $(ECO1_STAGE)/11_eco1.def) \
     DB_ROUTED=$(abspath $(ECO1_STAGE)/11_eco1.odb) SPEF_ROUTED=$(abspath $(ECO1_STAGE)/11_eco1.spef) \
     SIGNOFF_DIR=$(abspath $(ECO1_SIGNOFF)) USED_SPARES=$(abspath $(ECO1_USED)) \

@@ -138,10 +138,14 @@ fault-eco1-compare: eco1-gds
 # Sign-off of the change and its own checks
 # ------------------------------------------------------------------------------
 # The own checks run in the patched tree, so that its testbenches and scripts
-# expect revision 1.1, on the change's layout and netlist. Variables given to
-# this make are kept from the tree's nested makes, where a relative BUILD from
-# the command line would win over the one below.
+# expect revision 1.1, on the change's layout and netlist. This make exports
+# its variables, and the tree's makes take a default from the environment, so
+# every folder is given here by its absolute path, and this make's command line
+# is kept from the tree's nested makes.
 ECO1_CHECKS = MAKEFLAGS= $(MAKE) --no-print-directory -C $(ECO1_TREE) -k BUILD=$(abspath $(ECO1_FLOW)) \
+    SIM_CHECK_DIR=$(abspath $(ECO1_FLOW))/checks REGISTER_RECORD=$(abspath $(ECO1_FLOW))/synth/registers.tsv \
+    SDF_DIR=$(abspath $(ECO1_FLOW))/sdf HANDOFF_DIR=$(abspath $(ECO1_FLOW))/handoff \
+    FINAL_DEF=$(abspath $(ECO1_STAGE))/final.def CHIP_GDS=$(abspath $(ECO1_GDS)) \
     NETLIST_ROUTED=$(abspath $(ECO1_STAGE)/11_eco1.v) DEF_ROUTED=$(abspath $(ECO1_STAGE)/11_eco1.def) \
     DB_ROUTED=$(abspath $(ECO1_STAGE)/11_eco1.odb) SPEF_ROUTED=$(abspath $(ECO1_STAGE)/11_eco1.spef) \
     SIGNOFF_DIR=$(abspath $(ECO1_SIGNOFF)) USED_SPARES=$(abspath $(ECO1_USED)) \

@@ -13,3 +13,17 @@ bfe_chip,setup_slack_ns,0.337455
 bfe_chip,synth_cells,64925
 bfe_chip,timed_endpoints,83476
 bfe_chip,wire_length_um,6.31666e+06
+bfe_chip_eco1,bench_line_cycles,1833
+bfe_chip_eco1,cell_area_um2,1.60478e+06
+bfe_chip_eco1,core_area_um2,6.49118e+06
+bfe_chip_eco1,die_area_um2,1.08175e+07
+bfe_chip_eco1,excepted_endpoints,946
+bfe_chip_eco1,exceptions,17
+bfe_chip_eco1,hold_slack_ns,0.070313
+bfe_chip_eco1,max_delays_ns,8.695
+bfe_chip_eco1,period_ns,8.695
+bfe_chip_eco1,power_mw,76.9393
+bfe_chip_eco1,setup_slack_ns,0.337455
+bfe_chip_eco1,synth_cells,64711
+bfe_chip_eco1,timed_endpoints,83486
+bfe_chip_eco1,wire_length_um,6.32509e+06

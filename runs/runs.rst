@@ -14,26 +14,29 @@ Every run that decided something is listed in the following table. Slacks are at
 the slow corner with 5% derate and 0.26 ns setup uncertainty, with ideal clocks
 before the clock tree. Area is the standard-cell area without fill and decap.
 
-===  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
-Run  Commit              Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells   Area (um2)    Record
-===  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
-P1   af53436             placement  -0.552    -2.834    not run    n/a       n/a  81,217  not recorded  trial_placement.rst
-P2   af53436 + RTL       placement  -6.532    -8.203    not run    n/a       n/a  74,611  1,474,730     scan_paths.rst
-P3   d286ac3             placement  -0.396    -1.457    not run    n/a       n/a  74,611  1,474,730     scan_paths.rst
-R1   590a574 + back end  route      +0.077    0.000     -0.143     0         0    64,790  1,570,216     signoff_first.rst
-R2   4098e10             route      +0.269    0.000     +0.057     0         0    64,790  1,635,119     signoff_modes.rst
-R3   7ec50b4 + divider   route      -0.158    -0.283    +0.007     0         0    64,962  not recorded  signoff_modes.rst
-R4   53aec63             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     signoff_modes.rst
-R5   266ef5f             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     signoff_modes.rst
-R6   311d0ce             ECO        +0.077    0.000     +0.087     0         0    64,962  1,653,791     signoff_modes.rst
-R7   2af6ecf             ECO        +0.059    0.000     +0.090     0         0    64,962  1,670,424     signoff_modes.rst
-R8   eca1926 + outline   ECO        +0.277    0.000     +0.078     0         758  64,962  1,614,310     closure.rst
-R9   R8 + hold causes    ECO        +0.252    0.000     +0.092     0         758  64,962  1,621,983     closure.rst
-R10  2ab2912             ECO        +0.186    0.000     +0.090     0         0    64,962  1,593,370     closure.rst
-R12  00fd566             ECO        +0.267    0.000     +0.083     0         0    64,962  1,595,086     closure.rst
-R13  dadd160             ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     closure.rst
-REL  86a033d             ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     release_1_0.rst
-===  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
+====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
+Run   Commit              Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells   Area (um2)    Record
+====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
+P1    af53436             placement  -0.552    -2.834    not run    n/a       n/a  81,217  not recorded  trial_placement.rst
+P2    af53436 + RTL       placement  -6.532    -8.203    not run    n/a       n/a  74,611  1,474,730     scan_paths.rst
+P3    d286ac3             placement  -0.396    -1.457    not run    n/a       n/a  74,611  1,474,730     scan_paths.rst
+R1    590a574 + back end  route      +0.077    0.000     -0.143     0         0    64,790  1,570,216     signoff_first.rst
+R2    4098e10             route      +0.269    0.000     +0.057     0         0    64,790  1,635,119     signoff_modes.rst
+R3    7ec50b4 + divider   route      -0.158    -0.283    +0.007     0         0    64,962  not recorded  signoff_modes.rst
+R4    53aec63             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     signoff_modes.rst
+R5    266ef5f             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     signoff_modes.rst
+R6    311d0ce             ECO        +0.077    0.000     +0.087     0         0    64,962  1,653,791     signoff_modes.rst
+R7    2af6ecf             ECO        +0.059    0.000     +0.090     0         0    64,962  1,670,424     signoff_modes.rst
+R8    eca1926 + outline   ECO        +0.277    0.000     +0.078     0         758  64,962  1,614,310     closure.rst
+R9    R8 + hold causes    ECO        +0.252    0.000     +0.092     0         758  64,962  1,621,983     closure.rst
+R10   2ab2912             ECO        +0.186    0.000     +0.090     0         0    64,962  1,593,370     closure.rst
+R12   00fd566             ECO        +0.267    0.000     +0.083     0         0    64,962  1,595,086     closure.rst
+R13   dadd160             ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     closure.rst
+REL   86a033d             ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     release_1_0.rst
+E1    107ff63             change     +0.337    0.000     +0.070     0         0    64,711  1,604,781     eco1.rst
+E2    f463d17             change     +0.337    0.000     +0.070     0         0    64,711  1,604,781     eco1.rst
+REL2  b3ff213             change     +0.337    0.000     +0.070     0         0    64,711  1,604,781     eco1.rst
+====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
 generator, P2 and P3 with EXT_DIRS = 6 and the shared-multiplier moment
@@ -55,3 +58,11 @@ REL is the release run of release 1.0: a clean checkout of commit 86a033d with a
 empty build folder ran ``make signoff`` with the release bars. It rebuilt R13's
 layout byte for byte (GDS dates aside), so its row repeats R13's, and its whole
 sign-off passed (release_1_0.rst).
+E1 and E2 are engineering change 1 on R13's database (release 1.1): no cell is
+added or moved, and their slacks are the whole sign-off's (E1) or its timing
+checks' (E2), the worst over every mode and corner, equal to R13's sign-off
+figures. Their cells are the patched RTL's synthesis. E1 took the old next
+state of two registers from in front of their hold cells, E2 from their D pins
+(eco1.rst, section 2). REL2 is the release run of both levels: a clean
+checkout ran ``make signoff`` with the release bars, rebuilt REL's layout byte
+for byte and E2's change, and passed both sign-offs.

@@ -252,3 +252,39 @@ the kit's pad cells
 RTL comparison                 293 of 43,946 compare points rest on random runs    not proved
 ATPG                           no pattern set and no fault coverage                not run
 =============================  ==================================================  ============
+
+8 Engineering Change 1 (Release 1.1)
+====================================
+
+Release 1.1 is the metal-only change of level ``bfe_chip_eco1`` on release 1.0's
+final database (``runs/eco1.rst``). Its rows are given in the following table,
+from the release run REL2 of commit b3ff213 (``runs/eco1.rst``, section 5), in
+which a clean checkout built both levels with ``make signoff
+SIGNOFF_FLAGS=--release``.
+
+============  ========================  ====================================  ====================  ======
+Target        Check                     Figure                                Excerpt               State
+============  ========================  ====================================  ====================  ======
+Frozen        sign-off frozen and       base layers, ports, pins, pin order,  runs/eco1.rst,        met
+              goals; eco_nets.py;       outline and clock tree unchanged; 0   sections 3 and 5
+              gds_compare.py --layers   cells added, removed, moved or
+                                        resized; 42 nets rerouted, all with
+                                        changed pins; only Metal1 to Metal5,
+                                        their vias and fill differ
+Equivalence   sign-off equiv and rtl    the change's netlist proved equal to  runs/eco1.rst,        met
+                                        the resynthesized patched RTL         section 5
+Function      sign-off bench, gatesim,  12 runs pass on the patched RTL and   runs/eco1.rst,        met
+              mutants, coverage,        both netlists; mutants 27 of 30, 18   section 5
+              faults                    of 20; 4 planted faults in the new
+                                        logic caught
+Spares used   spare map; own spare      15 cells of 7 groups; 148.0 um to     runs/eco1.rst,        met
+              reach with the used       the nearest of 259 whole groups       section 2
+              groups left out           (limit 150 um)
+Scan          chain description;        chain 2 at 1,697 with FRAME_DONE      handoff/1.1/          met
+              scan_shift.py and         after status[5]; 8 of 8 chains        scan_chains.txt;
+              scan_capture.py, also     shift; 108,584 captures of 13,573     doc/test.rst,
+              timed at both corners     registers, 0 differ                   section 1.6
+Timing        sign-off slack, clocks,   every mode and corner as in release   runs/eco1.rst,        met
+              electrical                1.0; new paths at +3.121 ns setup     section 4
+                                        and +0.324 ns hold at worst
+============  ========================  ====================================  ====================  ======

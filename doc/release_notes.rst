@@ -1,11 +1,11 @@
 .. ============================================================================
 .. release_notes.rst
-.. What release 1.0 of bfe_chip contains, and its known limits
+.. What releases 1.0 and 1.1 of bfe_chip contain, and their known limits
 .. ============================================================================
 
-=================================
-Appenzell-BFE Release 1.0 Notes
-=================================
+=======================================
+Appenzell-BFE Release 1.0 and 1.1 Notes
+=======================================
 
 1 Release
 =========
@@ -117,3 +117,58 @@ README's release section names them too.
 * Mutants: 27 of 30 and 18 of 20 are caught. None of the five survivors changes
   an output; two of these claims are proved by k-induction in ``make ci``, the
   other three rest on reasoning (Mutant Check: Survivors, section 3).
+
+5 Release 1.1
+=============
+
+Release 1.1 adds a sticky frame-end flag, FRAME_DONE (STATUS bit 7), makes
+IRQ_MASK bit 7 its enable onto irq, and reads 0xBFE2 from ID, so that software
+can tell the revisions apart (Appenzell-BFE Interface Specification, section 3).
+Nothing else changes: the other registers, the descriptor, the pins and the
+timing budgets are those of release 1.0.
+
+It is a metal-only change of release 1.0's routed database, level
+``bfe_chip_eco1``. The RTL, testbench and BIST script changes are the patch
+``eco/eco1.patch``. ``make eco1`` applies it to a copy of the tree, synthesizes
+the copy and maps the difference onto spare cells: 14 NAND2, NOR2 and inverter
+cells and one flip-flop of 7 spare groups, with no cell added, removed, moved or
+resized. Only the 42 nets whose pins changed were routed again, and only
+Metal1 to Metal5, their vias and their fill differ from release 1.0's GDS. The
+release run REL2 (Runs E1 and E2: Engineering Change 1, section 5) built both
+releases from a clean checkout and signed both off with the release bars.
+
+Release 1.1 is commit b3ff213, which carries no tag (``git tag -a v1.1 b3ff213
+-m "Release 1.1"`` makes one). The release run ended::
+
+    SIGNOFF PASS bfe_chip: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS bfe_chip_eco1: 32 passed; not applicable: rebuilt, levels
+
+Every own check of both levels passed, and each fault failed as it must. The
+figures of release 1.0 hold for release 1.1, since no slack moved by more than
+4 ps, except these: 64,711 cells synthesized from the patched RTL, 76.94 mW on
+the workload, 13,574 registers on the chains (chain 2 at 1,697), 265 spare
+flip-flops, and a spare reach of 148.0 um with the 7 used groups left out.
+
+The release adds these items to those of release 1.0:
+
+* ``eco/eco1.patch``, the change's make include ``flow/eco1.mk``, its layout
+  stage ``flow/eco1.tcl``, the spare mapping ``scripts/eco_map.py``, and the
+  comparisons of nets (``scripts/eco_nets.py``) and GDS layers
+  (``scripts/gds_compare.py --layers``), each seen to fail on a moved cell.
+* The sign-off configuration ``signoff/bfe_chip_eco1.toml`` with a frozen table
+  on release 1.0's final DEF, goals of no cell added, removed or moved, and four
+  planted faults in the new logic.
+* The hand-off views of release 1.1 in ``build/flow/eco1/flow/handoff/``, with
+  the spare-cell map marking the 15 cells in use, and their text views and
+  manifest in ``handoff/1.1/``.
+
+The known limits of release 1.0 stand for release 1.1. The change adds these:
+
+* The sign-off's mutant draw over the patched RTL put none of its 50 mutants in
+  the new lines; the four planted faults stand in for them.
+* The spare groups left whole reach every point of the logic area within 148.0
+  um, 2 um inside the limit, so a later change has less room near the register
+  block.
+* The interface specification's rule for a PIX_RST during a frame was wrong in
+  1.0: the core closes the open frame at the next frame start and counts it.
+  The rule now states this for both revisions; the RTL is unchanged.

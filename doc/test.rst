@@ -142,6 +142,34 @@ in shift. In capture ``scan_en`` is 0 and each gate passes the capture pulse
 only when its functional enable, latched while the clock is low, is 1, as in
 the functional mode.
 
+1.6 Revision 1.1
+----------------
+
+Release 1.1 puts FRAME_DONE (STATUS bit 7) on the spare flip-flop
+``spare_68_flop`` and stitches it into chain 2 between ``u_core.u_spi.status[5]``
+and ``u_core.u_spi.irq`` (``runs/eco1.rst``). The tables above then change as
+follows, and everything else stands.
+
+=======================================  =========  =========
+Item                                     1.0        1.1
+=======================================  =========  =========
+Chain 2, registers and shift cycles      1,696      1,697
+Longest chain, load length               1,697      1,697
+Functional registers, all on chains      13,573     13,574
+Spare flip-flops, on no chain            266        265
+=======================================  =========  =========
+
+``handoff/1.1/scan_chains.txt`` lists the chains of release 1.1, where the
+FRAME_DONE register appears under its cell's name, ``spare_68_flop``. It resets
+to 0 and holds its value true, and its scan enable and reset come from the
+trees of the other registers of the register block. IRQ_MASK bit 7 was already
+a register on chain 1 and keeps its place. The capture check of release 1.1
+reads the spare cell as the RTL register ``u_core.u_spi.status[7]`` by a list
+that the change's spare map writes. Its results on the change's netlist are
+given in ``runs/eco1.rst``, section 6: every chain shifts, and all 13,573
+compared registers capture as the patched RTL computes, also with the routed
+delays at both corners.
+
 2 Scan Checks
 =============
 

@@ -43,8 +43,10 @@ SDC_MISS_PATTERN := STA-03(49|51|61|63|66)|STA-047[0-9]|nothing is named|names n
 CTS_TOOL_ARGS := -max_skew 0.15
 
 # The low-power level lets the leaves reach a slower edge at the registers,
-# so that a small leaf buffer drives a whole cluster. Its settings take these.
-CTS_TOOL_ARGS_LOW_POWER := -max_skew 0.15 -max_slew 0.25
+# so that a small leaf buffer drives a whole cluster; 200 ps at the slow
+# corner keeps the typical corner's clock pins under 150 ps. Its settings
+# take these.
+CTS_TOOL_ARGS_LOW_POWER := -max_skew 0.15 -max_slew 0.20
 
 # The kit's cell models run with their zero-delay specify blocks off, and the
 # memories take their functional model. Registers start unknown.

@@ -9,6 +9,7 @@ SPARE_CELLS       := sg13g2_sdfrbpq_1 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 
                      sg13g2_slgcp_1
 SPARE_TIE_CELL    := sg13g2_tielo
 SPARE_REACH       := 150
+SPARE_FLOP_CLOCKED := 1
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -16,6 +17,8 @@ SPARE_REACH       := 150
 CTS_BUFFERS       := sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER   := sg13g2_buf_16
 CTS_CLUSTER_SIZE  := 8
+CTS_LEAF_BUFFERS  :=
+CLOCK_ROOTS_AT_PADS :=
 TRUNK_WIDTH       := *2
 TRUNK_SPACING     := *2
 PORT_INSET        := 12
@@ -27,6 +30,7 @@ PORT_MUX_CELL     := sg13g2_mux2_2
 SRAM_ADVANCE      := 0.60
 SRAM_TAP_REACH    := 300
 DIVIDER_LEAD      := 0.60
+DIVIDER_TAP_CELLS :=
 
 # ------------------------------------------------------------------------------
 # Test modes
@@ -36,6 +40,7 @@ SCAN_DELAY_CELL    := sg13g2_dlygate4sd3_1
 SCAN_CLOCK_BUFFER  := sg13g2_buf_16
 SCAN_TRIM_CELLS    := sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4
 SCAN_DELAY_MOST    := 40
+SCAN_TRIM_ADD      := 0
 SCAN_HOLD_MARGIN   := 0.05
 SPEC_HOLD_UNCERTAINTY := 0.05
 SCAN_SETUP_GUARD   := 2.00

@@ -159,7 +159,23 @@ foreach bterm [$block getBTerms] {
     }
     puts "cts: $port at [format {%.0f %.0f} $x $y]: [lmap inst $cells {$inst getName}]"
 }
+
+# A level may put the root multiplexers in front of their clock pads, so that
+# each tree starts at its pad and no wire runs from the pad to a root that
+# placement left among the sinks.
+set roots {}
+foreach port $::env(CLOCK_ROOTS_AT_PADS) {
+    set root [$block findInst u_core.u_clk_rst.u_mux_[dict get {clk clk pix_clk pix spi_sclk spi} $port].u_cell]
+    lassign [front_of [pad_of $port]] x y
+    $root setLocation [dbu $x] [dbu $y]
+    $root setPlacementStatus PLACED
+    lappend roots $root
+}
 detailed_placement
+foreach root $roots {
+    $root setPlacementStatus FIRM
+    puts "cts: root [$root getName] at [lmap value [$root getLocation] {format %.0f [microns $value]}]"
+}
 puts "cts: $moved cells moved to the descriptor pads, [llength $port_registers] registers"
 
 # ------------------------------------------------------------------------------
@@ -168,7 +184,12 @@ puts "cts: $moved cells moved to the descriptor pads, [llength $port_registers] 
 # The trees start at the root multiplexers, which select scan_clk in test mode.
 # The kit's fanout limit of 8 holds on clock nets too. A bound on skew, where
 # the tree builder takes one, comes with the tool's own options.
+# Leaf drivers are named only where a level asks for them; the tree builder
+# otherwise drives leaves from CTS_BUFFERS.
 set tool_options [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : {}}]
+if {$::env(CTS_LEAF_BUFFERS) ne ""} {
+    lappend tool_options -sink_clustering_buffer $::env(CTS_LEAF_BUFFERS)
+}
 clock_tree_synthesis \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -buf_list             $::env(CTS_BUFFERS) \
@@ -389,7 +410,10 @@ puts "cts: $advanced SRAM leaves moved on the tree, aiming $::env(SRAM_ADVANCE) 
 # lead breaks the port-register window, so its clock pin moves down the tree
 # to the earliest net within DIVIDER_LEAD of the registers' mean. The divided
 # clock's registers then follow the core clock's by that much more in the
-# functional mode, which the repair below balances on its hold side.
+# functional mode, which the repair below balances on its hold side. Where
+# the leaves are small, only nets of the cells in DIVIDER_TAP_CELLS can take
+# the long wire to the divider, which ends at a buffer beside it so that the
+# divider's own clock edge stays sharp.
 foreach pin [clock_dividers] {
     set divider [$block findInst [file dirname $pin]]
     set clock_pin [$divider findITerm CLK]
@@ -398,7 +422,9 @@ foreach pin [clock_dividers] {
     foreach tap $taps {
         lassign $tap net tap_driver
         set arrival [pin_arrival $tap_driver]
-        if {[llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE) || $arrival < $target} {
+        set cell [[[$tap_driver getInst] getMaster] getName]
+        if {[llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE) || $arrival < $target \
+                || ($::env(DIVIDER_TAP_CELLS) ne "" && $cell ni $::env(DIVIDER_TAP_CELLS))} {
             continue
         }
         if {$best eq "" || $arrival < [lindex $best 0]} {
@@ -410,7 +436,18 @@ foreach pin [clock_dividers] {
     }
     set before [pin_arrival $clock_pin]
     $clock_pin disconnect
-    $clock_pin connect [lindex $best 1]
+    if {$::env(DIVIDER_TAP_CELLS) ne ""} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_SPLIT_BUFFER)] port_split_divider]
+        set branch [odb::dbNet_create $block port_split_divider_net]
+        [$buffer findITerm A] connect [lindex $best 1]
+        [$buffer findITerm X] connect $branch
+        $clock_pin connect $branch
+        $buffer setLocation {*}[$divider getLocation]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+    } else {
+        $clock_pin connect [lindex $best 1]
+    }
     puts [format "cts: divider clock from %.3f to %.3f ns, on %s" $before [lindex $best 0] [[lindex $best 1] getName]]
 }
 

@@ -229,6 +229,7 @@ proc balanced_muxes {} {
 # late by more than half a delay cell loses cells from its scan input, the
 # one nearest first, by the cells' own extracted delays. Returns the nets
 # whose pins changed.
+set ::routed_balance 0
 proc trim_scan_clock {report} {
     set block [ord::get_db_block]
     set reference [$block findInst u_core.u_clk_rst.u_mux_clk.u_cell]
@@ -271,8 +272,24 @@ proc trim_scan_clock {report} {
             set late [expr {$late - $delay}]
             incr removed
         }
-        puts $report [format "%-44s %5d registers, %d delay cells taken out: %+.3f to %+.3f ns slow" \
-                          [$inst getName] [llength $pins] $removed $before $late]
+        # A level whose routed trees run faster than the estimates lets an
+        # early multiplexer gain cells here, until it is within half a cell.
+        set added 0
+        set step 0.0
+        while {$::env(SCAN_TRIM_ADD) && -$late > $step / 2} {
+            set cell [insert_before [$inst findITerm A1] $::env(SCAN_DELAY_CELL) scan_balance_routed_[incr ::routed_balance] \
+                          [inst_location $inst]]
+            lappend changed [[$cell findITerm A] getNet] [[$cell findITerm X] getNet]
+            set next [expr {[mean_arrival $pins scan_slow] - $target}]
+            set step [expr {$next - $late}]
+            set late $next
+            incr added
+            if {$added > $::env(SCAN_DELAY_MOST)} {
+                error "trim_scan_clock: [$inst getName] still [expr {-$late}] ns early"
+            }
+        }
+        puts $report [format "%-44s %5d registers, %d delay cells taken out, %d added: %+.3f to %+.3f ns slow" \
+                          [$inst getName] [llength $pins] $removed $added $before $late]
     }
     return $changed
 }

@@ -118,6 +118,8 @@ proc place_cell {inst x y} {
 # Two low ties a group: one holds the flop, NAND and NOR inputs, the other
 # the inverter, buffer and clock gate, so that no tie drives more than eight
 # pins. The flop stays free of dont_touch, because the tree builder must clock it.
+# A level that keeps idle flops off the clock ties their clock low instead; a
+# change then joins the flop to a leaf of the tree with room for a sink.
 proc make_group {group x y} {
     set block [ord::get_db_block]
     set low_a [odb::dbNet_create $block spare_${group}_low_a]
@@ -136,7 +138,11 @@ proc make_group {group x y} {
                 foreach pin {D SCD SCE RESET_B} {
                     [$inst findITerm $pin] connect $low_a
                 }
-                [$inst findITerm CLK] connect $::clock_root
+                if {$::env(SPARE_FLOP_CLOCKED)} {
+                    [$inst findITerm CLK] connect $::clock_root
+                } else {
+                    [$inst findITerm CLK] connect $low_a
+                }
             }
             nand - nor {
                 foreach pin {A B} {

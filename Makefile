@@ -53,7 +53,7 @@ build/.present:
 synth: $(SYNTH_DIR)/done
 
 $(BUILD)/synth.sum: $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/settings.mk \
-                    build/.present FORCE
+                    $(FLOW_SETTINGS) build/.present FORCE
 	$(stamp_on_hash)
 
 $(SYNTH_DIR)/done: $(BUILD)/synth.sum
@@ -70,7 +70,7 @@ $(SYNTH_DIR)/done: $(BUILD)/synth.sum
 # ------------------------------------------------------------------------------
 floorplan: $(STAGE_DIR)/4_pdn.odb
 
-PNR_COMMON := flow/common.tcl flow/settings.mk tools/tools.mk $(SDC_FILES)
+PNR_COMMON := flow/common.tcl flow/settings.mk tools/tools.mk $(SDC_FILES) $(FLOW_SETTINGS)
 
 $(NETLIST): $(SYNTH_DIR)/done ;
 
@@ -170,6 +170,8 @@ ci:
 	@$(call CI_RECORD,floorplan_fault,$(MAKE) --no-print-directory ci-fault)
 	@$(call CI_RECORD,signoff_eco1,$(MAKE) --no-print-directory ci-signoff-eco1)
 	@$(call CI_RECORD,early_eco1,$(MAKE) --no-print-directory ci-early-eco1)
+	@$(call CI_RECORD,early_lp,$(MAKE) --no-print-directory ci-early-lp)
+	@$(call CI_RECORD,floorplan_lp,$(MAKE) --no-print-directory ci-floorplan-lp)
 	@passed=$$(grep -c " PASS$$" $(CI_DIR)/results); failed=$$(grep -c " FAIL$$" $(CI_DIR)/results); \
 	grep " FAIL$$" $(CI_DIR)/results | while read name verdict; do echo "--- $$name"; tail -15 $(CI_DIR)/$$name.log; done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -228,6 +230,12 @@ doc-image: $(BUILD)/place.png $(BUILD)/route.png $(STAGE_DIR)/5_place.odb script
 include flow/backend.mk
 include flow/reports.mk
 
+# A level laid out with settings of its own names their file in FLOW_SETTINGS,
+# which is read after every default. Releases 1.0 and 1.1 have none.
+ifneq ($(FLOW_SETTINGS),)
+include $(FLOW_SETTINGS)
+endif
+
 .PHONY: signoff own-checks
 SIGNOFF_DIR := build/signoff_run
 SIGNOFF_JOBS ?= 12
@@ -238,17 +246,21 @@ SIGNOFF_FLAGS ?= --record
 
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
+include flow/clock_check.mk
 include tests/proofs/proofs.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/lp.mk
 
 # The whole sign-off on the merged GDS, then the project's own checks of the
 # routed design, each of which must also fail on its bad input. Engineering
-# change 1 follows on the release's database, with its own sign-off and checks.
+# change 1 follows on the release's database, and the low-power level on its
+# own layout, each with its own sign-off and checks.
 signoff: gds
 	signoff run signoff/bfe_chip.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory signoff-eco1
+	$(MAKE) --no-print-directory signoff-lp
 
 # Every check runs, and the target fails if any of them did.
 own-checks:

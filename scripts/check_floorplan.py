@@ -503,6 +503,23 @@ def check_macros(design, masters, core):
             miss(f"macros: {component.name} has under {PIN_CLEARANCE:g} um free in front of its pins ({side})")
 
 
+def check_release(design, masters, release_file):
+    release = read_def(release_file)
+    placed = {name: component for name, component in design.components.items()
+              if masters.get(component.master) and masters[component.master].kind.startswith("BLOCK")}
+    released = {name: component for name, component in release.components.items()
+                if masters.get(component.master) and masters[component.master].kind.startswith("BLOCK")}
+    for name in sorted(set(placed) | set(released)):
+        if name not in placed or name not in released:
+            miss(f"release: macro {name} is {'missing' if name not in placed else 'new'} against {release_file}")
+            continue
+        now, then = placed[name], released[name]
+        if (now.master, now.x, now.y, now.orient) != (then.master, then.x, then.y, then.orient):
+            miss(f"release: macro {name} at ({now.x:.3f} {now.y:.3f}) {now.orient}, released at"
+                 f" ({then.x:.3f} {then.y:.3f}) {then.orient}")
+    note(f"release: {len(released)} macros in {release_file}, {len(placed)} placed")
+
+
 def check_layers(design, signal_layers, adjustments, limits, routing_layers):
     top = limits.get("routing", {}).get("top_layer")
     wanted = [layer for layer in routing_layers if routing_layers.index(layer) <= routing_layers.index(top)] \
@@ -637,6 +654,7 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--settings", default="flow/settings.mk", help="flow settings (make syntax)")
     parser.add_argument("--limits", default="signoff/bfe_chip.limits.toml", help="the specification's limits")
+    parser.add_argument("--release", help="released DEF whose macro places and orientations must be kept")
     arguments = parser.parse_args()
 
     lefs = [setting("TECH_LEF", arguments.settings)] + setting("CELL_LEFS", arguments.settings).split()
@@ -655,6 +673,8 @@ def main():
     check_keepout(design, masters, core, keepout, routing_layers)
     check_pads(design, masters)
     check_macros(design, masters, core)
+    if arguments.release:
+        check_release(design, masters, arguments.release)
     check_layers(design, setting("SIGNAL_LAYERS", arguments.settings), setting("ROUTE_ADJUST", arguments.settings),
                  limits, routing_layers)
     check_scan(design, masters, int(setting("SCAN_CHAINS", arguments.settings)),

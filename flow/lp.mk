@@ -1,0 +1,125 @@
+# ==============================================================================
+# lp.mk : low-power implementation of revision 1.1
+# ==============================================================================
+
+# The level is laid out again from synthesis, in a copy of the tree patched as
+# for release 1.1, with the settings of LP_SETTINGS over the defaults. The
+# copy is made again whenever any file of the project changes, so that a run
+# never lays out with a stale script.
+LP_DIR      := $(BUILD)/lp
+LP_TREE     := $(LP_DIR)/tree
+LP_FLOW     := $(LP_DIR)/flow
+LP_STAGE    := $(LP_FLOW)/pnr
+LP_REPORTS  := $(LP_FLOW)/reports
+LP_JSON     := $(LP_DIR)/design.json
+LP_SETTINGS := flow/lp_settings.mk
+LP_SIGNOFF  ?= build/signoff_lp
+LP_GDS      := $(LP_FLOW)/$(DESIGN_TOP).gds
+LP_SOURCES  := $(shell git ls-files -co --exclude-standard 2>/dev/null | grep -v '^build')
+
+# The tree's make takes folders from this one's environment where it has no
+# setting of its own, so every folder is given by its absolute path, and this
+# make's command line is kept from it.
+LP_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -C $(LP_TREE) BUILD=$(abspath $(LP_FLOW)) \
+    FLOW_SETTINGS=$(LP_SETTINGS)
+
+.PHONY: lp lp-tree lp-synth lp-place lp-gds check-floorplan-lp fault-floorplan-lp signoff-lp own-checks-lp handoff-lp
+
+lp: lp-tree
+	@$(LP_MAKE) eco
+
+# ------------------------------------------------------------------------------
+# Patched tree
+# ------------------------------------------------------------------------------
+lp-tree: $(LP_JSON)
+
+$(LP_DIR)/tree.sum: $(LP_SOURCES) build/.present FORCE
+	$(stamp_on_hash)
+
+$(LP_JSON): $(LP_DIR)/tree.sum
+	@rm -rf $(LP_TREE) && mkdir -p $(LP_TREE)/build
+	@git ls-files -co --exclude-standard -z | grep -z -v '^build' | tar --null -T - -c | tar -x -C $(LP_TREE)
+	@patch -d $(LP_TREE) -p1 --no-backup-if-mismatch -s < $(ECO1_PATCH)
+	@python3 -c 'import json, sys; \
+	    d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(LP_TREE)/design.json $(LP_TREE) $@
+	@echo "lp: patched tree in $(LP_TREE)"
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+lp-synth: lp-tree
+	@$(LP_MAKE) synth
+
+lp-place: lp-tree
+	@$(LP_MAKE) $(abspath $(LP_STAGE))/5_place.odb
+
+lp-gds: lp-tree
+	@$(LP_MAKE) gds
+
+# ------------------------------------------------------------------------------
+# Floorplan against release 1.0
+# ------------------------------------------------------------------------------
+# The macros must keep release 1.0's places and orientations, and the check
+# must fail on a copy with one macro moved by a site.
+LP_FAULTS := $(LP_DIR)/faults
+
+check-floorplan-lp: lp-place $(FINAL_DEF)
+	python3 scripts/check_floorplan.py $(LP_STAGE)/5_place.def --release $(FINAL_DEF)
+
+fault-floorplan-lp: lp-place $(FINAL_DEF)
+	@mkdir -p $(LP_FAULTS)
+	@cp $(LP_STAGE)/5_place.def $(LP_FAULTS)/moved_macro.def
+	@python3 tests/faults/move_macro.py $(LP_FAULTS)/moved_macro.def
+	$(call must_fail,moved_macro,python3 scripts/check_floorplan.py $(LP_FAULTS)/moved_macro.def \
+	    --release $(FINAL_DEF),$(LP_FAULTS)/moved_macro.log,^MISS release: macro ,the floorplan check)
+	@rm -f $(LP_FAULTS)/moved_macro.def
+
+# ------------------------------------------------------------------------------
+# Sign-off and own checks
+# ------------------------------------------------------------------------------
+# The own checks run in the patched tree, so that its testbenches expect
+# revision 1.1, on this level's layout and netlist. The chain description of
+# release 2.0 is the committed one.
+LP_HANDOFF := handoff/2.0
+LP_CHECKS = MAKEFLAGS= $(MAKE) --no-print-directory -C $(LP_TREE) -k BUILD=$(abspath $(LP_FLOW)) \
+    FLOW_SETTINGS=$(LP_SETTINGS) SIM_CHECK_DIR=$(abspath $(LP_FLOW))/checks \
+    REGISTER_RECORD=$(abspath $(LP_FLOW))/synth/registers.tsv SDF_DIR=$(abspath $(LP_FLOW))/sdf \
+    HANDOFF_DIR=$(abspath $(LP_FLOW))/handoff FINAL_DEF=$(abspath $(LP_STAGE))/final.def \
+    CHIP_GDS=$(abspath $(LP_GDS)) NETLIST_ROUTED=$(abspath $(LP_STAGE))/10_eco.v \
+    DEF_ROUTED=$(abspath $(LP_STAGE))/10_eco.def DB_ROUTED=$(abspath $(LP_STAGE))/10_eco.odb \
+    SPEF_ROUTED=$(abspath $(LP_STAGE))/10_eco.spef SIGNOFF_DIR=$(abspath $(LP_SIGNOFF)) \
+    SCAN_CHAINS_FILE=$(abspath $(LP_HANDOFF))/scan_chains.txt \
+    CLOCK_CHECK_DB=$(abspath $(LP_STAGE))/10_eco.odb CLOCK_CHECK_SPEF_DIR=$(abspath $(LP_SIGNOFF))/parasitics \
+    CLOCK_CHECK_DIR=$(abspath $(LP_FLOW))/checks/clock
+
+signoff-lp: lp-gds check-floorplan-lp fault-floorplan-lp
+	signoff run signoff/bfe_chip_lp.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF)
+	$(MAKE) --no-print-directory own-checks-lp
+
+own-checks-lp: lp-tree
+	$(LP_CHECKS) own-checks check-clock-tree fault-clock-tree
+
+# ------------------------------------------------------------------------------
+# Hand-off views of release 2.0
+# ------------------------------------------------------------------------------
+LP_RUN ?= $(notdir $(BUILD))-lp
+
+handoff-lp: lp-gds
+	@$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(LP_STAGE)/10_eco.odb HANDOFF_DEF=$(LP_STAGE)/final.def \
+	    HANDOFF_NETLIST=$(LP_STAGE)/10_eco.v HANDOFF_SPEF=$(LP_STAGE)/10_eco.spef HANDOFF_GDS=$(LP_GDS) \
+	    HANDOFF_DIR=$(LP_FLOW)/handoff HANDOFF_KEPT=$(LP_HANDOFF) NETLIST_ROUTED=$(LP_STAGE)/10_eco.v \
+	    DEF_ROUTED=$(LP_STAGE)/10_eco.def SIGNOFF_DIR=$(LP_SIGNOFF) HANDOFF_RUN=$(LP_RUN)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The level's flow through global placement, with the early sign-off and the
+# floorplan check against release 1.0.
+.PHONY: ci-early-lp ci-floorplan-lp
+
+ci-early-lp: lp-place
+	signoff run signoff/bfe_chip_lp.toml --early $(LP_STAGE)/5_place.def --out $(CI_DIR)/early_lp
+
+ci-floorplan-lp: check-floorplan-lp fault-floorplan-lp

@@ -96,3 +96,34 @@ E3   The plan counted 20 spare cells of 2,128,   low       The new logic on NAND
                                                            splitting where needed; the flip-flop's     frame_done (each reset with
                                                            reset moves to the register block's reset   FRAME_DONE set)
 ===  ==========================================  ========  ==========================================  ====================================
+
+4 Low-Power Implementation
+==========================
+
+The plan of release 2.0 (Appenzell-BFE Blob-Feature Engine Specification,
+sections 2 and 14) was reviewed against the requirements, release 1.1's power
+breakdown, the record of cells added after synthesis, the timing budget and the
+clock tree script. Its findings are given in the following table. The runs
+named are recorded in ``runs/lp.rst``.
+
+===  ==========================================  ========  ==========================================  ====================================
+No.  Failing case                                Severity  Fix                                         Covered by
+===  ==========================================  ========  ==========================================  ====================================
+P1   Leaf clusters of 20 to 30 sinks break the   high      Leaves keep at most 8 sinks; the saving     Sign-off electrical (fanout) and
+     fanout limit of 8 that the Liberty, the               comes from buf_2 and buf_4 leaf drivers     power on the level's layout (run
+     sign-off and the constraints set on clock             sized to their load, with a slower leaf     L4); the leaf table of the power
+     nets                                                  edge allowed so that a small driver takes   breakdown
+                                                           a whole cluster
+P2   Balancing the descriptor port's leaf        medium    The divider's lead is the lever; it stays   Hold cells by class with the port
+     leaves its hold cells, since the divided              at 0.6 ns, now taken from an upper net of   counted apart (runs/lp.rst,
+     clock arrives 0.6 to 0.7 ns after the                 the tree, and the port's hold cells are     section 3); sign-off hold and scan
+     core clock at the fast corner                         counted apart                               timing at both corners
+P3   The patched copy of the tree is made        medium    The copy depends on every file that git     A rebuild after an edit of one flow
+     again only when the patch, the RTL, the               lists outside build/                        script shows the edit in the copy
+     testbench or the Python scripts change, so                                                        (runs/lp.rst, section 5)
+     a run can lay out with a stale flow script
+P4   The frozen table does not hold the grid     low       [frozen] also keeps TopVia1 to TopMetal2;   Sign-off frozen on the level; own
+     or the macro places, so a shifted strip or            the floorplan check compares the 13         floorplan check against release
+     strap still passes                                    macros' places and orientations with        1.0, seen failing on a macro moved
+                                                           release 1.0's                               by one site
+===  ==========================================  ========  ==========================================  ====================================

@@ -36,6 +36,12 @@ REL   86a033d             ECO        +0.277    0.000     +0.084     0         0 
 E1    107ff63             change     +0.337    0.000     +0.070     0         0    64,711  1,604,781     eco1.rst
 E2    f463d17             change     +0.337    0.000     +0.070     0         0    64,711  1,604,781     eco1.rst
 REL2  b3ff213             change     +0.337    0.000     +0.070     0         0    64,711  1,604,781     eco1.rst
+L1    c7a3446 + changes   ECO        +0.159    0.000     +0.096     0         0    64,748  not recorded  lp.rst
+L2    c7a3446 + changes   ECO        +0.330    0.000     +0.095     0         0    64,748  not recorded  lp.rst
+L3    c7a3446 + changes   ECO        +0.252    0.000     +0.089     0         0    64,748  not recorded  lp.rst
+L4    c7a3446 + changes   ECO        +0.178    0.000     +0.102     0         0    64,748  not recorded  lp.rst
+L5    c7a3446 + changes   ECO        +0.259    0.000     +0.093     0         0    64,748  not recorded  lp.rst
+L6    c7a3446 + changes   ECO        +0.275    0.000     +0.103     0         0    64,748  not recorded  lp.rst
 ====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -66,3 +72,8 @@ state of two registers from in front of their hold cells, E2 from their D pins
 (eco1.rst, section 2). REL2 is the release run of both levels: a clean
 checkout ran ``make signoff`` with the release bars, rebuilt REL's layout byte
 for byte and E2's change, and passed both sign-offs.
+L1 to L7 are the low-power level (release 2.0 in progress), laid out again
+from the patched RTL's synthesis with the level's settings. They were built
+from working changes on top of c7a3446 that were committed afterwards, and
+their slacks are the sign-off's timing checks alone, the worst over every mode
+and corner (lp.rst). L7's figures are in lp.rst, section 3.

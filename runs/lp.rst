@@ -1,0 +1,299 @@
+.. ============================================================================
+.. lp.rst
+.. Runs of the low-power implementation, release 2.0
+.. ============================================================================
+
+==========================================
+Low-Power Implementation Runs (L1 to L7)
+==========================================
+
+Level ``bfe_chip_lp`` lays out revision 1.1 again from synthesis, in the
+patched copy of the tree, with the settings of ``flow/lp_settings.mk`` over the
+defaults. Its goal is a workload power of at most 70.0 mW against release 1.1's
+76.94 mW. This record gives where release 1.1's power goes, the runs that were
+made on that basis, and the result of the level's whole sign-off.
+
+Every power figure is the sign-off's power check (bench run ``workload``,
+functional mode, typical corner, pads included). The breakdowns are made by
+``scripts/power_breakdown.py`` from the check's ``power/instances.tsv`` and the
+activity file of the same run. Clock arrivals and skew are from
+``flow/clock_check.tcl`` and ``scripts/clock_check.py`` (``make
+check-clock-tree``) on the routed database with the sign-off's extracted
+parasitics, late at the slow corner and early at the fast one.
+
+1 Where Release 1.1's Power Goes
+================================
+
+The breakdown was made on the power run of REL2, the release run of release
+1.1. The following table gives the power by group. The sign-off counts the
+spare flip-flops as registers; here they are a class of their own.
+
+==========================  ======  ===========  ============  ========
+Group                       Cells   Internal mW  Switching mW  Total mW
+==========================  ======  ===========  ============  ========
+Clock tree                   3,213       11.830         9.163    20.996
+Registers                   13,576       24.677         0.520    25.207
+SRAM macros                     13       14.732         0.027    14.764
+Pads                            66        1.148         8.313     9.461
+Logic from synthesis        46,266        0.795         1.715     2.516
+Design repair buffers        8,957        0.234         1.444     1.679
+Spare flip-flops               266        1.290         0.000     1.290
+Setup repair buffers         2,455        0.108         0.586     0.695
+Hold buffers                 5,106        0.191         0.050     0.243
+Other added cells              ---        0.047         0.031     0.089
+Total                          ---       55.053        21.851    76.939
+==========================  ======  ===========  ============  ========
+
+The clock tree splits by role as follows. Leaf buffers drive register or SRAM
+clock pins. Upper levels are the other buffers below the root multiplexers.
+
+==============  =====  ===========  ============  ========
+Role            Cells  Internal mW  Switching mW  Total mW
+==============  =====  ===========  ============  ========
+Leaf buffers    2,081        7.028         4.361    11.390
+Upper levels      881        4.237         4.616     8.855
+Root and trunk     20        0.101         0.137     0.238
+Clock gates       231        0.464         0.048     0.513
+==============  =====  ===========  ============  ========
+
+The core clock's tree is 18 levels deep below its root multiplexer, and every
+level is built of buf_8 and buf_16. The lowest levels hold most of the cells
+and of the power, as the following lines of the breakdown show (levels 1 to 11
+hold 76 cells and 1.5 mW)::
+
+    Level  Leaf  Cells  Masters                           Internal mW  Switching mW  Total mW
+    14             154  buf_16 43, buf_8 47, slgcp_1 64         0.705         0.528     1.233
+    15             295  buf_16 94, buf_8 134, slgcp_1 67        1.014         1.135     2.149
+    16             246  buf_16 120, buf_8 122, slgcp_1 4        0.667         0.887     1.554
+    16     leaf    533  buf_16 6, buf_8 527                     2.599         1.628     4.227
+    17              55  buf_16 10, buf_8 45                     0.280         0.442     0.722
+    17     leaf    937  buf_16 10, buf_8 927                    2.474         1.548     4.023
+    18     leaf    283  buf_8 283                               1.597         1.032     2.629
+
+A leaf drives 6.8 clock pins on average (1 to 8). The leaf's internal power,
+7.0 mW, is the buffer's own and falls with its size, while the switching part
+is mostly the registers' clock pins and stays.
+
+The registers of the core clock are grouped by the share of cycles in which
+their clock runs, as in the following table. The free-running ones draw 4.8 uW
+each and 80% of the registers' power. Of them, 2,807 changed state in fewer
+than one cycle in a thousand, 1,568 of them the label vectors of the labeler,
+whose bits are set and cleared one at a time and so have no shared enable that
+synthesis could turn into a clock gate.
+
+===================  =========  ========
+Clock running        Registers  Total mW
+===================  =========  ========
+Free (100%)              4,193    20.101
+50 to 100%                  27     0.087
+10 to 50%                3,041     3.761
+1 to 10%                   728     0.262
+Up to 1%                 3,871     0.343
+===================  =========  ========
+
+Of the 159 clock gates on the core clock, 77 are open at most 1% of the time
+and 57 between 10 and 50%. The 266 spare flip-flops hang on the free-running
+clock and draw 1.29 mW although they hold a tied input.
+
+The core clock's tree of release 1.1 reads as follows (``make
+check-clock-tree`` on REL2's database and parasitics). The pad's output
+arrives at 0.431 ns and the root multiplexer's at 1.312 ns at the slow corner,
+because placement had left the multiplexer 1.7 mm from the pad, behind two
+buf_16. The worst clock-pin slew is 0.745 ns at a clock gate's pin, against
+the library limit of 2.507 ns.
+
+======  ======  =====  =====  =====  =====
+Corner  Edge    Least  Mean   Most   Skew
+======  ======  =====  =====  =====  =====
+slow    late    3.741  3.938  4.498  0.757
+fast    early   1.480  1.583  1.889  0.408
+======  ======  =====  =====  =====  =====
+
+This decides the changes of the level. The recovery has to come from the
+clock tree's 21 mW, since the registers, macros and pads are set by the RTL,
+the access pattern and the board. The leaf drivers are the largest part and
+can be made smaller (line "Leaf buffers"). The pre-leaf levels 14 to 17 follow
+the leaves' input capacitance (levels 14 to 17). The root multiplexer belongs
+by its pad (root at 1.312 ns). The spare flip-flops need no clock while they
+are spares (line "Spare flip-flops"). Hold and repair buffers together draw
+2.6 mW and cannot give 7 mW.
+
+2 Runs
+======
+
+Each run below was built from synthesis in the patched copy, with the
+settings named, and judged by the sign-off's power, slack, electrical, clocks,
+constrained and structure checks (``signoff run signoff/bfe_chip_lp.toml
+--only ...``). Runs L2 to L5 were built in folders of their own, with the
+settings given on make's command line over those committed at the time. The
+following table gives what each run changed and what it gave.
+
+===  ====================================================  ========  ========  ========  ============================
+Run  Change against the run before                         Power mW  Setup ns  Hold ns   Verdict
+===  ====================================================  ========  ========  ========  ============================
+L1   buf_2 and buf_4 leaf drivers; root multiplexers in       73.189     0.159     0.096  over the goal
+     front of their pads; divider tap within 300 um
+L2   L1 with a leaf edge of 250 ps at the slow corner         69.664     0.330     0.095  under the goal by 0.34 mW
+L3   L2 with buf_8 alone above the leaves                     69.186     0.252     0.089  dropped: setup
+L4   L2 with the upper clock nets on Metal4 and Metal5        69.123     0.178     0.102  dropped: setup and skew
+L5   L4 with the spare flip-flops off the clock               67.125     0.259     0.093  clocks: scan port skew
+L6   L2 with the spare flip-flops off the clock and the       67.750     0.275     0.103  clocks: slew and scan skew
+     divider on an upper net of the tree
+L7   L6 with a leaf edge of 200 ps, a buffer at the        66.708     0.327     0.097  all six checks pass
+     divider, and delay cells added to early scan trees
+===  ====================================================  ========  ========  ========  ============================
+
+L1 gained 3.8 mW, less than the leaf sizes promised. The tree builder aims its
+leaves at 92.5 ps at the registers unless told otherwise, so a buf_2 took 3.3
+registers on average and the tree had 3,067 leaves and 4,194 buffers against
+release 1.1's 2,081 leaves and 2,969 buffers. The root multiplexer in front of
+its pad took the root's arrival from 1.312 to 0.626 ns at the slow corner.
+
+L2 allowed the leaves a 250 ps edge, which let a buf_2 drive 5.6 registers on
+average (2,462 leaves, 3,617 buffers) and brought the clock tree from 17.5 to
+14.2 mW. The core clock arrived at 3.208 to 3.576 ns at the slow corner, a skew
+of 0.368 ns, and at 1.259 to 1.425 ns at the fast corner (0.166 ns). A bound
+of 60 um on a leaf's span, tried on L2's placement, gave 3,899 buf_2 leaves
+and was not built further.
+
+L3 and L4 each saved about 0.5 mW more but cost setup. Held to buf_8 above
+the leaves, the tree's upper levels were slower (+0.252 ns). On Metal4 and
+Metal5 the upper nets brought the core clock to 2.867 to 3.319 ns, but the
+skew grew to 0.452 ns and setup fell to +0.178 ns, so neither was kept.
+
+L5 and L6 took the 266 spare flip-flops off the clock, whose clock pins are
+tied low with their data inputs. That saved 1.3 mW for the flip-flops, and
+their 266 sinks no longer needed leaves. The structure and constrained checks
+pass with them unclocked. Both runs failed the sign-off's clocks check. In the
+scan mode the descriptor port's tree arrived 1.24 ns before the core clock's
+mean at the slow corner (limit 1.2 ns), because the balance at the tree stage
+rests on placement estimates, and the ECO stage's trim only takes delay cells
+out. L6 also had 13 clock pins above the typical corner's 150 ps: the divider
+at 188 ps, on an upper net's long wire, and 12 registers at 152 to 157 ps
+behind buf_2 leaves.
+
+L7 answers the three failures of L6. The leaves aim at 200 ps at the slow
+corner, the divider's clock ends at a buf_2 beside it, and at the ECO stage an
+early multiplexer gains delay cells in front of its scan input on the routed
+extraction (``SCAN_TRIM_ADD``), as a late one loses them.
+
+3 Run L7
+========
+
+L7 is the layout of the committed settings (``make lp``). The six checks of
+the sign-off that were run on it passed::
+
+    PASS  structure    7 of 7 items passed
+    PASS  electrical   22 of 22 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  power        5 of 5 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  clocks       21 of 21 items passed
+    figures: power_mw=66.708 period_ns=8.695 setup_slack_ns=0.32749 hold_slack_ns=0.097165
+
+At the ECO stage the descriptor port's tree gained two delay cells in front of
+its scan input (from 0.960 ns early to 0.187 ns late at the slow corner), and
+the pixel and SPI trees one each. The following table compares L7 with release
+1.1 by group.
+
+==========================  ===========  ========  ========
+Group                       Release 1.1  L7        Change
+==========================  ===========  ========  ========
+Clock tree                  20.996       12.654    -8.342
+Registers                   25.207       24.810    -0.397
+Spare flip-flops             1.290        0.000    -1.290
+SRAM macros                 14.764       14.764     0.000
+Pads                         9.461        9.457    -0.004
+Logic from synthesis         2.516        2.468    -0.048
+Repair and hold buffers      2.617        2.452    -0.165
+Other added cells            0.089        0.103    +0.014
+Total                       76.939       66.708   -10.231
+==========================  ===========  ========  ========
+
+The clock tree of L7 splits by role as follows (release 1.1 in section 1).
+
+==============  =====  ===========  ============  ========
+Role            Cells  Internal mW  Switching mW  Total mW
+==============  =====  ===========  ============  ========
+Leaf buffers    2,408        1.737         4.007     5.745
+Upper levels      972        3.089         3.300     6.390
+Root and trunk      5        0.008         0.007     0.015
+Clock gates       231        0.460         0.047     0.508
+==============  =====  ===========  ============  ========
+
+The own clock tree check on L7's database and the sign-off's extraction reads
+the core clock as follows. Insertion and skew miss their targets of 3.0 ns and
+0.25 ns; the clock-pin slew is within the Liberty limits at every corner (worst
+0.307 ns at a clock gate, 0.188 ns at a register, at the slow corner).
+
+======  ======  =====  =====  =====  =====
+Corner  Edge    Least  Mean   Most   Skew
+======  ======  =====  =====  =====  =====
+slow    late    2.873  3.070  3.727  0.854
+typ     late    1.871  2.005  2.460  0.589
+fast    early   1.124  1.234  1.534  0.409
+======  ======  =====  =====  =====  =====
+
+The latest register at every corner is ``u_core.u_bank.beat_select[9]``, about
+0.4 ns behind the next ones, and L2's tree without it had 0.368 ns of skew; the
+cause was not traced before this record was written. The check also reports one
+clock net of the descriptor tree, ``clknet_leaf_9__001484_``, without
+extraction in the sign-off's parasitics, which fails its parasitics item at
+every corner and was not traced either.
+
+4 Hold Cells
+============
+
+The hold cells are classed by the method of ``runs/added_cells.rst`` (``make
+added-cells``), and those whose path ends at a register of the descriptor port
+(``u_core.u_dsc``) are counted apart. The following table gives them.
+
+===================  ===========  ======  ======
+Class                Release 1.1  L2      L7
+===================  ===========  ======  ======
+Register to register     2,434     1,901   1,476
+SRAM inputs                937     1,149     887
+Scan shift, Q to SI        867       861     482
+Tester inputs               66        39      24
+Clock gate enables           3         4       2
+Reset pins                   0         1       0
+Outside the port         4,307     3,955   2,871
+Descriptor port            799       993     225
+Total                    5,106     4,948   3,096
+===================  ===========  ======  ======
+
+The divider keeps its lead of 0.6 ns on the core clock's mean (plan, section
+11), now taken from an upper net of the tree through a buffer beside it, and
+the port's hold cells fall from 799 to 225. The cells outside the port fall by
+a third, short of the half that the plan aims at (about 2,150).
+
+5 Build
+=======
+
+The level is built by ``make lp`` in a copy of the tree patched by
+``eco/eco1.patch``. The copy depends on every file that git lists outside
+``build/``, so an edit of any flow script makes it again; its stages then run
+again only where their inputs' content changed. Each setting of the level is a
+variable whose default leaves the release's flow as it was. With the final
+scripts, release 1.0's flow was run again in ``build/flow`` and its database,
+DEF, netlist and tree-stage DEF are equal byte for byte to those of REL2's
+release 1.0 (``sha256sum``).
+
+``scripts/check_floorplan.py --release`` compares the 13 macros' places and
+orientations with release 1.0's final DEF; it passes on L7's placement and
+fails on a copy with one macro moved by 0.48 um (``make fault-floorplan-lp``)::
+
+    MISS release: macro u_core.u_bank.g_strip[0].u_strip.u_rec.u_macro at (1210.080 510.300) FS, released at (1209.600 510.300) FS
+
+6 Open
+======
+
+Not run on the level: the whole sign-off (lock, design, bench, coverage,
+mutants, gate simulation, equivalence, RTL comparison, frozen, placement,
+macros, grid, routing, antenna, IR drop, DRC, LVS and the record), the own
+checks of ``make own-checks-lp``, the hand-off views of ``make handoff-lp``
+and the release run of all three levels. L7 is therefore no release. Not met
+on any run: the core clock's insertion of at most 3.0 ns and skew of at most
+0.25 ns, and half of release 1.1's hold cells outside the port. Not done from
+the plan: a trunk on Metal4 and Metal5 (tried in L4 and dropped for setup and
+skew) and clock gates placed or copied at the centre of their registers.

@@ -20,6 +20,16 @@ proc open_stage {name} {
     set_estimate_rc
 }
 
+# A level may hold the clock tree's upper nets, those that reach no register
+# or macro, to the layers that it names.
+proc set_layers {} {
+    if {$::env(CLOCK_TRUNK_LAYERS) ne ""} {
+        set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+    } else {
+        set_routing_layers -signal $::env(SIGNAL_LAYERS)
+    }
+}
+
 proc save_stage {name} {
     write_db $::env(STAGE_DIR)/$name.odb
     write_def $::env(STAGE_DIR)/$name.def

@@ -10,7 +10,7 @@ set core  [$block getCoreArea]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set_dont_use $::env(PNR_DONT_USE)
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_layers
 set start [clock seconds]
 
 # ------------------------------------------------------------------------------
@@ -222,9 +222,22 @@ if {$nearest eq ""} {
     error "cts: no leaf of a descriptor port register has room for the forwarded clock"
 }
 lassign $nearest distance leaf inst
+set old_leaf [[$forward findITerm A] getNet]
 [$forward findITerm A] disconnect
 [$forward findITerm A] connect $leaf
 puts "cts: forwarded clock taken from [$leaf getName], the leaf of [$inst getName]"
+
+# A branch that clocked the inverter alone now drives nothing, and goes,
+# buffer by buffer up to the first one with other loads.
+while {[llength [$old_leaf getITerms]] == 1 && [set old_driver [driver_of $old_leaf]] ne "NULL" \
+        && [string match sg13g2_buf* [[[$old_driver getInst] getMaster] getName]]} {
+    set old_buffer [$old_driver getInst]
+    set upper [[$old_buffer findITerm A] getNet]
+    puts "cts: [$old_buffer getName] left without loads, taken out"
+    odb::dbInst_destroy $old_buffer
+    odb::dbNet_destroy $old_leaf
+    set old_leaf $upper
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains in leaf order

@@ -12,7 +12,7 @@ add_test_modes
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 set_dont_use $::env(PNR_DONT_USE)
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_layers
 foreach {layer adjustment} $::env(GRT_ADJUST) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -52,7 +52,7 @@ puts "route: $diodes diodes at output pads"
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_layers
 foreach {layer adjustment} $::env(GRT_ADJUST) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -36,14 +36,20 @@ $(ECO1_DIR)/tree.sum: $(ECO1_PATCH) $(DESIGN_JSON) $(RTL_FILES) $(wildcard tb/*.
 
 # The design file names the patched sources from the project's root, where
 # the sign-off runs.
-$(ECO1_JSON): $(ECO1_DIR)/tree.sum
-	@rm -rf $(ECO1_TREE) && mkdir -p $(ECO1_TREE)/build
-	@git ls-files -co --exclude-standard -z | grep -z -v '^build' | tar --null -T - -c | tar -x -C $(ECO1_TREE)
-	@patch -d $(ECO1_TREE) -p1 --no-backup-if-mismatch -s < $(ECO1_PATCH)
+# $(call patched_tree,TREE,DESIGN_FILE)
+define patched_tree
+	@rm -rf $(1) && mkdir -p $(1)/build
+	@git ls-files -co --exclude-standard -z | grep -z -v '^build' | tar --null -T - -c | tar -x -C $(1)
+	@patch -d $(1) -p1 --no-backup-if-mismatch -s < $(ECO1_PATCH)
 	@python3 -c 'import json, sys; \
 	    d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
 	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
-	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO1_TREE)/design.json $(ECO1_TREE) $@
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(1)/design.json $(1) $(2)
+endef
+unexport patched_tree
+
+$(ECO1_JSON): $(ECO1_DIR)/tree.sum
+	$(call patched_tree,$(ECO1_TREE),$@)
 	@echo "eco1: patched tree in $(ECO1_TREE)"
 
 # ------------------------------------------------------------------------------

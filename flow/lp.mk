@@ -37,13 +37,7 @@ $(LP_DIR)/tree.sum: $(LP_SOURCES) build/.present FORCE
 	$(stamp_on_hash)
 
 $(LP_JSON): $(LP_DIR)/tree.sum
-	@rm -rf $(LP_TREE) && mkdir -p $(LP_TREE)/build
-	@git ls-files -co --exclude-standard -z | grep -z -v '^build' | tar --null -T - -c | tar -x -C $(LP_TREE)
-	@patch -d $(LP_TREE) -p1 --no-backup-if-mismatch -s < $(ECO1_PATCH)
-	@python3 -c 'import json, sys; \
-	    d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
-	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
-	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(LP_TREE)/design.json $(LP_TREE) $@
+	$(call patched_tree,$(LP_TREE),$@)
 	@echo "lp: patched tree in $(LP_TREE)"
 
 # ------------------------------------------------------------------------------

@@ -27,3 +27,17 @@ bfe_chip_eco1,setup_slack_ns,0.337455
 bfe_chip_eco1,synth_cells,64711
 bfe_chip_eco1,timed_endpoints,83486
 bfe_chip_eco1,wire_length_um,6.32509e+06
+bfe_chip_lp,bench_line_cycles,1833
+bfe_chip_lp,cell_area_um2,1.56717e+06
+bfe_chip_lp,core_area_um2,6.49118e+06
+bfe_chip_lp,die_area_um2,1.08175e+07
+bfe_chip_lp,excepted_endpoints,946
+bfe_chip_lp,exceptions,17
+bfe_chip_lp,hold_slack_ns,0.088003
+bfe_chip_lp,max_delays_ns,8.695
+bfe_chip_lp,period_ns,8.695
+bfe_chip_lp,power_mw,66.6904
+bfe_chip_lp,setup_slack_ns,0.320174
+bfe_chip_lp,synth_cells,64711
+bfe_chip_lp,timed_endpoints,83486
+bfe_chip_lp,wire_length_um,6.26201e+06

@@ -288,3 +288,34 @@ Timing        sign-off slack, clocks,   every mode and corner as in release   ru
               electrical                1.0; new paths at +3.121 ns setup     section 4
                                         and +0.324 ns hold at worst
 ============  ========================  ====================================  ====================  ======
+
+9 Low-Power Implementation (Release 2.0 Candidate)
+==================================================
+
+The low-power level ``bfe_chip_lp`` is judged against every target of release
+1.0 and the goal of at most 70.0 mW on the workload. Its figures come from run
+L12, the layout of the committed settings, and its whole sign-off S1
+(``runs/lp.rst``, section 4). L12 is not a release until a release run of all
+three levels from a clean checkout has signed it off.
+
+=============  ========================  ====================================  ====================  =======
+Target         Check                     Figure                                Excerpt               State
+=============  ========================  ====================================  ====================  =======
+Power          sign-off power and goal   66.690 mW on the workload (goal       runs/lp.rst,          met
+                                         70.0 mW; release 1.1 76.94 mW)        section 4.3
+Drop-in        sign-off frozen; own      ports, pins, pin order, outline and   runs/lp.rst,          met
+               floorplan check against   TopVia1 to TopMetal2 as release 1.0;  sections 4 and 6
+               release 1.0               13 macros at release 1.0's places
+Timing         sign-off slack, clocks,   setup +0.320 ns (dsc_data[2]), hold   runs/lp.rst,          met
+               electrical, corners       +0.088 ns, every mode and corner      section 4.2
+Clock tree     own clock tree check      insertion 3.319 ns (3.0), skew        runs/lp.rst,          not met
+                                         0.481 and 0.363 ns (0.25); slew       section 4.1
+                                         within the Liberty at every corner
+Hold cells     added-cell record         3,625 outside the descriptor port     runs/lp.rst,          not met
+                                         (aim about 2,150), 178 at the port    section 5
+Whole          sign-off, all checks;     SIGNOFF PASS, 31 passed; every own    runs/lp.rst,          met
+sign-off       own checks                check passes but the clock tree's     section 4.2
+Release run    make signoff with the     not run                               README, section 1.5   open
+               release bars, clean
+               checkout, all levels
+=============  ========================  ====================================  ====================  =======

@@ -111,7 +111,7 @@ No.  Failing case                                Severity  Fix                  
 ===  ==========================================  ========  ==========================================  ====================================
 P1   Leaf clusters of 20 to 30 sinks break the   high      Leaves keep at most 8 sinks; the saving     Sign-off electrical (fanout) and
      fanout limit of 8 that the Liberty, the               comes from buf_2 and buf_4 leaf drivers     power on the level's layout (run
-     sign-off and the constraints set on clock             sized to their load, with a slower leaf     L4); the leaf table of the power
+     sign-off and the constraints set on clock             sized to their load, with a slower leaf     S1 on L12); the leaf table of the power
      nets                                                  edge allowed so that a small driver takes   breakdown
                                                            a whole cluster
 P2   Balancing the descriptor port's leaf        medium    The divider's lead is the lever; it stays   Hold cells by class with the port

@@ -153,6 +153,35 @@ scan_en. The tester holds rst_n high through shift and capture and pulses it onl
 while scan_clk is stopped, so rst_n is not timed in this mode. In ``bist`` the functional clocks run, the BIST enable register is 1 and
 all 13 macros are tested at 115 MHz.
 
+2.5 Clock Trees
+---------------
+
+Each tree is built from its root multiplexer with at most 8 sinks on a leaf,
+the fanout limit that the Liberty and the constraints set on every net. The
+low-power implementation of release 2.0 (level ``bfe_chip_lp``) builds the
+trees differently from release 1.0, as the following table gives.
+
+==========================  =============================  ====================================
+Item                        Release 1.0 and 1.1            Release 2.0
+==========================  =============================  ====================================
+Leaf drivers                buf_8, some buf_16             buf_2, some buf_4
+Upper levels                buf_8 and buf_16               buf_8 and buf_16
+Leaf edge at the registers  92.5 ps aimed (slow corner)    200 ps aimed (slow corner)
+Root multiplexers           where placement left them      in front of their clock pads
+Spare flip-flops            on the core clock              clock pin tied low
+Divider clock               any tree net 0.6 ns ahead      an upper net 0.6 ns ahead, through
+                                                           a buf_2 beside the divider
+==========================  =============================  ====================================
+
+A leaf of 8 registers (2.9 fF each) and 50 um of wire (about 8 fF) is about
+31 fF. A buf_2 drives that with an edge of 150 to 200 ps at the slow corner and
+under 150 ps at the typical one, which the sign-off requires, so buf_2 serves
+most leaves, while buf_8 spends 0.078 pJ more a cycle on its own capacitance.
+With the 92.5 ps aim a buf_2 took only 3.3 registers, and the tree more leaves
+than release 1.0's. The clock pad's input reaches the root 0.63 ns after the
+pin at the slow corner in release 2.0, against 1.31 ns in release 1.0, where the
+root stood 1.7 mm from the pad.
+
 3 Pixel Front End
 =================
 
@@ -842,9 +871,22 @@ clear, and hold repair pads what is left at the endpoints. The one falling-edge
 register, dsc_if's dsc_ready sampler, has half a period and takes scan_en ahead of
 those delay cells.
 
+Release 2.0 keeps these margins: hold is repaired to 0.05 ns in every mode, the
+SRAM clock pins are moved 0.6 ns ahead of the new tree's register mean, and the
+divider leads the registers by 0.6 ns, now from an upper net of the tree
+through a buffer beside it. Its shorter tree made the scan-mode trees of the
+descriptor port, the pixel and the SPI clocks run early after routing (the
+descriptor tree by 0.95 ns), so the ECO stage also adds delay cells at a root
+multiplexer's scan input, on the extracted design, until it is within half a
+cell of the core clock's mean. The core clock reaches its registers at 2.84 to
+3.32 ns at the slow corner against 3.74 to 4.50 ns in release 1.1, and the SRAM
+clock pins run up to 0.65 ns ahead of the registers' mean (run L12,
+``runs/lp.rst``).
+
 The constraints set no slew limit on clock paths, so clock-pin slew is held only
-to the Liberty limits and to the sign-off's 150 ps at the typical corner, and the
-project runs no clock slew check of its own. SPI
+to the Liberty limits and to the sign-off's 150 ps at the typical corner. The
+own clock tree check (``make check-clock-tree``) holds it to the Liberty limits
+at every corner, beside the core clock's insertion and skew. SPI
 samples spi_mosi and launches spi_miso on the rising edge of spi_sclk, which leaves
 22 ns for spi_miso.
 

@@ -3,9 +3,9 @@
 .. Runs of the low-power implementation, release 2.0
 .. ============================================================================
 
-==========================================
-Low-Power Implementation Runs (L1 to L7)
-==========================================
+===========================================
+Low-Power Implementation Runs (L1 to L12)
+===========================================
 
 Level ``bfe_chip_lp`` lays out revision 1.1 again from synthesis, in the
 patched copy of the tree, with the settings of ``flow/lp_settings.mk`` over the
@@ -131,16 +131,22 @@ following table gives what each run changed and what it gave.
 ===  ====================================================  ========  ========  ========  ============================
 Run  Change against the run before                         Power mW  Setup ns  Hold ns   Verdict
 ===  ====================================================  ========  ========  ========  ============================
-L1   buf_2 and buf_4 leaf drivers; root multiplexers in       73.189     0.159     0.096  over the goal
+L1   buf_2 and buf_4 leaf drivers; root multiplexers in      73.189     0.159     0.096  over the goal
      front of their pads; divider tap within 300 um
-L2   L1 with a leaf edge of 250 ps at the slow corner         69.664     0.330     0.095  under the goal by 0.34 mW
-L3   L2 with buf_8 alone above the leaves                     69.186     0.252     0.089  dropped: setup
-L4   L2 with the upper clock nets on Metal4 and Metal5        69.123     0.178     0.102  dropped: setup and skew
-L5   L4 with the spare flip-flops off the clock               67.125     0.259     0.093  clocks: scan port skew
-L6   L2 with the spare flip-flops off the clock and the       67.750     0.275     0.103  clocks: slew and scan skew
+L2   L1 with a leaf edge of 250 ps at the slow corner        69.664     0.330     0.095  under the goal by 0.34 mW
+L3   L2 with buf_8 alone above the leaves                    69.186     0.252     0.089  dropped: setup
+L4   L2 with the upper clock nets on Metal4 and Metal5       69.123     0.178     0.102  dropped: setup and skew
+L5   L4 with the spare flip-flops off the clock              67.125     0.259     0.093  clocks: scan port skew
+L6   L2 with the spare flip-flops off the clock and the      67.750     0.275     0.103  clocks: slew and scan skew
      divider on an upper net of the tree
-L7   L6 with a leaf edge of 200 ps, a buffer at the        66.708     0.327     0.097  all six checks pass
+L7   L6 with a leaf edge of 200 ps, a buffer at the          66.708     0.327     0.097  all six checks pass
      divider, and delay cells added to early scan trees
+L8   L7 with buf_4 alone at the leaves                       68.456     0.205     0.084  dropped: power and setup
+L9   L7 with the forwarded clock's emptied leaf taken out    66.646     0.231     0.089  below release 1.1's setup
+L10  L9 with the upper clock nets on Metal4 and Metal5       66.492     0.360     0.097  emptied branch left
+L11  L10 with the whole emptied branch taken out             66.685     0.279     0.099  dropped: skew, hold cells
+L12  L11 without the Metal4 and Metal5 rule (the             66.690     0.320     0.088  SIGNOFF PASS (section 4)
+     committed settings), whole sign-off S1
 ===  ====================================================  ========  ========  ========  ============================
 
 L1 gained 3.8 mW, less than the leaf sizes promised. The tree builder aims its
@@ -177,10 +183,31 @@ corner, the divider's clock ends at a buf_2 beside it, and at the ECO stage an
 early multiplexer gains delay cells in front of its scan input on the routed
 extraction (``SCAN_TRIM_ADD``), as a late one loses them.
 
+L7 passed every check that was run, but the own clock tree check showed seven
+registers 0.4 ns behind the rest (section 3), all under one buf_8 net of
+0.57 pF whose seven buf_2 leaves spread over 800 um. Their slow input edge
+made each leaf take 0.88 ns. Driving the leaves with buf_4 alone (L8) cost
+1.7 mW and setup and did not remove the spread. A bound on the share of a
+cell's capacitance limit that tree cells may drive, tried on L7's placement,
+built the same tree and was not kept.
+
+L7's tree also held a leaf buffer that drove nothing, left behind when the
+forwarded clock's inverter moved to a port register's leaf, and the clock tree
+check found its net without extraction. L9 takes such a leaf out; its tree
+came out without the slow net (skew 0.430 ns at the slow corner) but with
+setup at +0.231 ns. L10 holds the nets above the leaves to Metal4 and Metal5,
+which gave +0.360 ns of setup and 0.410 ns of skew, and the lowest power. It
+left the emptied leaf's parent buffer driving nothing, so L11 takes the whole
+emptied branch out, up to the first buffer with other loads. With that one
+buffer less the tree came out otherwise: 3.458 to 4.127 ns at the slow corner
+(skew 0.669 ns), +0.279 ns of setup and 5,217 hold cells. The rule on Metal4
+and Metal5 moved insertion by -0.3 ns in L4 and by +0.6 ns in L10 and L11
+against the runs without it, so it was dropped, and L12 is L11 without it.
+
 3 Run L7
 ========
 
-L7 is the layout of the committed settings (``make lp``). The six checks of
+L7 was the layout of the settings committed in 0606e95. The six checks of
 the sign-off that were run on it passed::
 
     PASS  structure    7 of 7 items passed
@@ -197,17 +224,17 @@ the pixel and SPI trees one each. The following table compares L7 with release
 1.1 by group.
 
 ==========================  ===========  ========  ========
-Group                       Release 1.1  L7        Change
+Group (mW)                  Release 1.1        L7    Change
 ==========================  ===========  ========  ========
-Clock tree                  20.996       12.654    -8.342
-Registers                   25.207       24.810    -0.397
-Spare flip-flops             1.290        0.000    -1.290
-SRAM macros                 14.764       14.764     0.000
-Pads                         9.461        9.457    -0.004
-Logic from synthesis         2.516        2.468    -0.048
-Repair and hold buffers      2.617        2.452    -0.165
-Other added cells            0.089        0.103    +0.014
-Total                       76.939       66.708   -10.231
+Clock tree                       20.996    12.654    -8.342
+Registers                        25.207    24.810    -0.397
+Spare flip-flops                  1.290     0.000    -1.290
+SRAM macros                      14.764    14.764     0.000
+Pads                              9.461     9.457    -0.004
+Logic from synthesis              2.516     2.468    -0.048
+Repair and hold buffers           2.617     2.452    -0.165
+Other added cells                 0.089     0.103    +0.014
+Total                            76.939    66.708   -10.231
 ==========================  ===========  ========  ========
 
 The clock tree of L7 splits by role as follows (release 1.1 in section 1).
@@ -234,40 +261,184 @@ typ     late    1.871  2.005  2.460  0.589
 fast    early   1.124  1.234  1.534  0.409
 ======  ======  =====  =====  =====  =====
 
-The latest register at every corner is ``u_core.u_bank.beat_select[9]``, about
-0.4 ns behind the next ones, and L2's tree without it had 0.368 ns of skew; the
-cause was not traced before this record was written. The check also reports one
-clock net of the descriptor tree, ``clknet_leaf_9__001484_``, without
-extraction in the sign-off's parasitics, which fails its parasitics item at
-every corner and was not traced either.
+The latest register at every corner is ``u_core.u_bank.beat_select[9]``, one
+of seven about 0.4 ns behind the next ones under the slow net of section 2.
+The check also reports one clock net of the descriptor tree,
+``clknet_leaf_9__001484_``, without extraction in the sign-off's parasitics,
+which fails its parasitics item at every corner: the emptied leaf of section
+2, taken out from L9 on.
 
-4 Hold Cells
-============
+4 Run L12
+=========
+
+L12 is the layout of the committed settings (``make lp``) and went through
+the whole sign-off, run S1 (section 4.2). Its routed layout is
+``doc/images/routed_lp.png``, the route picture of ``make lp-gds`` reduced to
+640 pixels.
+
+4.1 Clock Tree
+--------------
+
+The own clock tree check on L12's database and S1's extraction reads the
+clocks as follows.
+
+======  ======  ===========  =====  =====  =====  =====
+Corner  Edge    Clock        Least  Mean   Most   Skew
+======  ======  ===========  =====  =====  =====  =====
+slow    late    clk          2.838  3.050  3.319  0.481
+typ     late    clk          1.795  1.987  2.233  0.438
+fast    early   clk          1.054  1.218  1.417  0.363
+slow    late    dsc_clk_div  4.346  4.406  4.469  0.123
+slow    late    pix_clk      1.905  2.024  2.065  0.161
+slow    late    spi_sclk     1.914  1.942  2.010  0.097
+======  ======  ===========  =====  =====  =====  =====
+
+The clk pad's output arrives at 0.414 ns and the root multiplexer's at 0.626
+ns at the slow corner. The insertion misses its target of 3.0 ns by 0.32 ns,
+and the skew its target of 0.25 ns at both corners. The worst clock-pin slews
+are 0.180 ns at a register and 0.363 ns at a clock gate at the slow corner,
+0.113 and 0.301 ns at the typical one, within the Liberty limits (2.507 ns, and
+0.595 ns at the SRAM clock pins, which see 0.118 ns). The tree of the core
+clock has these cells by level below the root multiplexer (leaves at levels 10
+to 12):
+
+=====  ======  =====  =====  ======  ===========
+Level  buf_16  buf_8  buf_4  buf_2   Clock gates
+=====  ======  =====  =====  ======  ===========
+1-4         4      1      0       0            0
+5-8        57     21      2       8           69
+9          86     80      1       4           88
+10        101    325     22     317            2
+11          4     56     65   1,340            0
+12          0      0     23     168            0
+=====  ======  =====  =====  ======  ===========
+
+
+4.2 Whole Sign-off S1
+---------------------
+
+S1 ran ``signoff run signoff/bfe_chip_lp.toml -D build=build/flow -j 12
+--record`` on L12's files in 1 h 42 min and ended::
+
+    SIGNOFF PASS bfe_chip_lp: 31 passed; not applicable: rebuilt, levels, record
+    figures: power_mw=66.69 setup_slack_ns=0.32017 hold_slack_ns=0.088003 synth_cells=64711
+    goals power_mw | 66.69 (at most 70)
+    ir drop/VDD | 0.19925 % (at most 1.6), 2.39 mV
+    ir drop/VSS | 0.22283 % (at most 1.6), 2.67 mV at clkbuf_leaf_19__001267_
+    drc deck | ran 863 KLayout rules, density
+    mutants all | 90 % (at least 85), 27 of 30 caught
+
+Every check passed, among them the frozen ports, pins, pin order, outline and
+TopVia1 to TopMetal2 layers against release 1.0, equivalence with the patched
+RTL's synthesis, the RTL comparison, gate simulation of the bench, DRC with the
+kit's extra rules, LVS, antenna and IR drop. The worst setup path at the slow
+corner is the descriptor output dsc_data[2] (+0.320 ns, release 1.1 +0.337
+ns on dsc_data as well); register to register it is +0.599 ns. S1's figures
+are in ``runs/signoff.csv`` under bfe_chip_lp.
+
+The own checks of the level (``make own-checks-lp``, 650 s) passed on L12,
+each fault failing its check as it must: layout rules (utilization 51.39%,
+decap 10.27% in every window, spare reach 136.0 um, keep-out, TopMetal2
+spacing), supply points, IO rail drop (0.35 mV), scan shift on all 8 chains
+(1,696 to 1,697 flip-flops), the chain description (``handoff/2.0/``), scan
+capture against the RTL (27,146 captures, 0 differ), both also timed at the
+slow and fast corners, reset from unknown and gate-level BIST. The clock tree
+check failed its insertion and skew targets as given in section 4.1, and its
+fault failed as it must.
+
+4.3 Power
+---------
+
+S1's power check gave 66.690 mW on the workload, 10.25 mW below release 1.1
+and 3.31 mW below the goal. The following table compares the groups.
+
+==========================  ===========  ========  ========
+Group (mW)                  Release 1.1       L12    Change
+==========================  ===========  ========  ========
+Clock tree                       20.996    12.480    -8.516
+Registers                        25.207    24.808    -0.399
+Spare flip-flops                  1.290     0.000    -1.290
+SRAM macros                      14.764    14.762    -0.002
+Pads                              9.461     9.457    -0.004
+Logic from synthesis              2.516     2.460    -0.056
+Repair and hold buffers           2.617     2.619    +0.002
+Other added cells                 0.089     0.104    +0.015
+Total                            76.939    66.690   -10.249
+==========================  ===========  ========  ========
+
+The clock tree splits by role as follows.
+
+==============  =====  ===========  ============  ========
+Role            Cells  Internal mW  Switching mW  Total mW
+==============  =====  ===========  ============  ========
+Leaf buffers    2,408        1.734         3.920     5.654
+Upper levels      970        3.083         3.223     6.307
+Root and trunk      5        0.008         0.007     0.015
+Clock gates       231        0.460         0.047     0.508
+==============  =====  ===========  ============  ========
+
+The leaves' internal power fell from 7.03 to 1.73 mW with their size, while
+their switching power, mostly the registers' clock pins, fell only from 4.36 to
+3.92 mW, although there are 2,408 leaves against 2,081. The upper levels fell
+from 8.86 to 6.31 mW; they drive the leaves' inputs, which are a third of
+buf_8's. The registers drew 0.40 mW less despite the slower leaf edge, which
+the plan had counted as a risk, and the spare flip-flops nothing.
+
+5 Hold Cells and Added Cells
+============================
 
 The hold cells are classed by the method of ``runs/added_cells.rst`` (``make
 added-cells``), and those whose path ends at a register of the descriptor port
-(``u_core.u_dsc``) are counted apart. The following table gives them.
+(``u_core.u_dsc``) are counted apart. The following table gives them for
+release 1.1 (the layout of release 1.0, which the change left as it was) and
+three runs.
 
-===================  ===========  ======  ======
-Class                Release 1.1  L2      L7
-===================  ===========  ======  ======
-Register to register     2,434     1,901   1,476
-SRAM inputs                937     1,149     887
-Scan shift, Q to SI        867       861     482
-Tester inputs               66        39      24
-Clock gate enables           3         4       2
-Reset pins                   0         1       0
-Outside the port         4,307     3,955   2,871
-Descriptor port            799       993     225
-Total                    5,106     4,948   3,096
-===================  ===========  ======  ======
+====================  ===========  ======  ======  ======
+Class                 Release 1.1      L2      L7     L12
+====================  ===========  ======  ======  ======
+Register to register        2,434   1,901   1,476   1,834
+SRAM inputs                   937   1,149     887     959
+Scan shift, Q to SI           867     861     482     807
+Tester inputs                  66      39      24      25
+Clock gate enables              3       4       2       0
+Reset pins                      0       1       0       0
+Outside the port            4,307   3,955   2,871   3,625
+Descriptor port               799     993     225     178
+Total                       5,106   4,948   3,096   3,803
+====================  ===========  ======  ======  ======
 
 The divider keeps its lead of 0.6 ns on the core clock's mean (plan, section
 11), now taken from an upper net of the tree through a buffer beside it, and
-the port's hold cells fall from 799 to 225. The cells outside the port fall by
-a third, short of the half that the plan aims at (about 2,150).
+the port's hold cells fall from 799 to 178 in L12, since the divided clock no
+longer arrives late behind a small leaf. A longer lead was not tried. The cells
+outside the port fall by 16% in L12 and by a third in L7, short of the half
+that the plan aims at (about 2,150); most of those left are scan-mode cells
+(1,645 of L12's register-to-register cells bind in the scan mode alone), which
+follow the skew between the trees rather than their insertion.
 
-5 Build
+The other cells added after synthesis are compared by class in the following
+table.
+
+==========================  ===========  ======  =======================================
+Class                       Release 1.1  L12     Cause of the change
+==========================  ===========  ======  =======================================
+Clock trees                      2,995    3,394  buf_2 leaves take fewer registers than
+                                                 buf_8, so there are more of them
+Scan clock balance                  37        7  shorter trees; cells added on the
+                                                 extraction where a tree runs early
+Tester input delay cells            78       77
+Design repair                   11,398   11,442
+Setup repair                     2,455    4,009  1,300 fanout buffers of the repair
+                                                 at the routing stage, on paths that
+                                                 were not traced
+Ties                             1,559    1,559
+Spare groups                     2,128    2,128
+Antenna diodes                      26       27
+Hold                             5,106    3,803
+Total, no fill or decap         25,785   26,449
+==========================  ===========  ======  =======================================
+
+6 Build
 =======
 
 The level is built by ``make lp`` in a copy of the tree patched by
@@ -280,20 +451,32 @@ DEF, netlist and tree-stage DEF are equal byte for byte to those of REL2's
 release 1.0 (``sha256sum``).
 
 ``scripts/check_floorplan.py --release`` compares the 13 macros' places and
-orientations with release 1.0's final DEF; it passes on L7's placement and
-fails on a copy with one macro moved by 0.48 um (``make fault-floorplan-lp``)::
+orientations with release 1.0's final DEF; it passes on L7's and L12's
+placements and fails on a copy with one macro moved by 0.48 um (``make
+fault-floorplan-lp``)::
 
     MISS release: macro u_core.u_bank.g_strip[0].u_strip.u_rec.u_macro at (1210.080 510.300) FS, released at (1209.600 510.300) FS
 
-6 Open
+The copy was seen to follow a flow script: in a clean clone, ``make lp-tree``,
+one line appended to ``flow/cts.tcl``, and ``make lp-tree`` again left the
+copy's ``flow/cts.tcl`` equal to the edited one (design review, row P3).
+
+7 Open
 ======
 
-Not run on the level: the whole sign-off (lock, design, bench, coverage,
-mutants, gate simulation, equivalence, RTL comparison, frozen, placement,
-macros, grid, routing, antenna, IR drop, DRC, LVS and the record), the own
-checks of ``make own-checks-lp``, the hand-off views of ``make handoff-lp``
-and the release run of all three levels. L7 is therefore no release. Not met
-on any run: the core clock's insertion of at most 3.0 ns and skew of at most
-0.25 ns, and half of release 1.1's hold cells outside the port. Not done from
-the plan: a trunk on Metal4 and Metal5 (tried in L4 and dropped for setup and
-skew) and clock gates placed or copied at the centre of their registers.
+The release run of all three levels from a clean checkout (``make signoff
+SIGNOFF_FLAGS=--release``) was not made, so L12 is a candidate and not release
+2.0. From the runs of this record, the level alone takes about 15 minutes to
+build (flow 7 minutes, GDS merge 8), 1 h 42 min to sign off with ``--record``
+and 11 minutes of own checks; releases 1.0 and 1.1 took 13.6 + 54 + 9.4 and
+12.3 + 61.5 + 10.3 minutes in REL2.
+
+Not met on any run: the core clock's insertion of at most 3.0 ns (3.319 ns on
+L12) and skew of at most 0.25 ns (0.481 and 0.363 ns), and half of release
+1.1's hold cells outside the descriptor port (3,625 against about 2,150).
+Setup at the slow corner is below release 1.1's +0.337 ns on L12; of the runs,
+only L10 reached it. Not done from the plan: a trunk on Metal4 and Metal5
+(tried in L4, L10 and L11 and dropped), clock gates placed or copied at the
+centre of their registers, and a divider lead other than 0.6 ns. The
+per-register power of the slower leaf edge was not measured apart from the
+other changes.

@@ -42,6 +42,12 @@ L3    c7a3446 + changes   ECO        +0.252    0.000     +0.089     0         0 
 L4    c7a3446 + changes   ECO        +0.178    0.000     +0.102     0         0    64,748  not recorded  lp.rst
 L5    c7a3446 + changes   ECO        +0.259    0.000     +0.093     0         0    64,748  not recorded  lp.rst
 L6    c7a3446 + changes   ECO        +0.275    0.000     +0.103     0         0    64,748  not recorded  lp.rst
+L7    0606e95             ECO        +0.327    0.000     +0.097     0         0    64,748  not recorded  lp.rst
+L8    0606e95 + changes   ECO        +0.205    0.000     +0.084     0         0    64,748  not recorded  lp.rst
+L9    0606e95 + changes   ECO        +0.231    0.000     +0.089     0         0    64,748  not recorded  lp.rst
+L10   0606e95 + changes   ECO        +0.360    0.000     +0.097     0         0    64,748  not recorded  lp.rst
+L11   4a3866a + changes   ECO        +0.279    0.000     +0.099     0         0    64,748  not recorded  lp.rst
+L12   4a3866a             ECO        +0.320    0.000     +0.088     0         0    64,748  not recorded  lp.rst
 ====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -72,8 +78,9 @@ state of two registers from in front of their hold cells, E2 from their D pins
 (eco1.rst, section 2). REL2 is the release run of both levels: a clean
 checkout ran ``make signoff`` with the release bars, rebuilt REL's layout byte
 for byte and E2's change, and passed both sign-offs.
-L1 to L7 are the low-power level (release 2.0 in progress), laid out again
-from the patched RTL's synthesis with the level's settings. They were built
-from working changes on top of c7a3446 that were committed afterwards, and
-their slacks are the sign-off's timing checks alone, the worst over every mode
-and corner (lp.rst). L7's figures are in lp.rst, section 3.
+L1 to L12 are the low-power level (the candidate for release 2.0), laid out
+again from the patched RTL's synthesis with the level's settings. Runs built
+from working changes name the commit they started from; those changes were
+committed afterwards or dropped (lp.rst, section 2). Their slacks are the
+sign-off's timing checks, the worst over every mode and corner. L12, the
+committed settings, went through the whole sign-off S1 (lp.rst, section 4).

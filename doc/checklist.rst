@@ -315,7 +315,7 @@ Hold cells     added-cell record         3,625 outside the descriptor port     r
                                          (aim about 2,150), 178 at the port    section 5
 Whole          sign-off, all checks;     SIGNOFF PASS, 31 passed; every own    runs/lp.rst,          met
 sign-off       own checks                check passes but the clock tree's     section 4.2
-Release run    make signoff with the     not run                               README, section 1.5   open
-               release bars, clean
-               checkout, all levels
+Release run    make signoff with the     all three levels not run; REL3 of     README, section 1.5   open
+               release bars, clean       the level alone: SIGNOFF PASS, L12
+               checkout, all levels      rebuilt byte for byte
 =============  ========================  ====================================  ====================  =======

@@ -193,6 +193,11 @@ and every own check passed but the clock tree check, which measures the tree
 against targets of its own. The pinout equals release 1.1's, and the views are
 in ``handoff/2.0/``.
 
+A clean clone of commit deb57fb rebuilt L12 byte for byte and signed the level
+off with the release bars in run REL3, which ended::
+
+    SIGNOFF PASS bfe_chip_lp: 31 passed; not applicable: lock, rebuilt, levels
+
 It is not released: the release run of all three levels from a clean checkout
 has not been made. A software-visible difference from release 1.1 is none. For
 a later change, a spare flip-flop must also be joined to a leaf of the core

@@ -461,14 +461,30 @@ The copy was seen to follow a flow script: in a clean clone, ``make lp-tree``,
 one line appended to ``flow/cts.tcl``, and ``make lp-tree`` again left the
 copy's ``flow/cts.tcl`` equal to the edited one (design review, row P3).
 
+A release run of the level alone, REL3, was made from a clean clone of
+commit deb57fb beside the project, with ``build/`` linked to an empty folder:
+``make signoff-lp SIGNOFF_FLAGS=--release`` built release 1.0's flow and the
+level from synthesis, rebuilt L12's database, final DEF and routed netlist
+byte for byte, and ran the whole sign-off with the release bars and the own
+checks in 81 min. It ended::
+
+    SIGNOFF PASS bfe_chip_lp: 31 passed; not applicable: lock, rebuilt, levels
+
+The clone stood outside the project's folder, so the sign-off had no lock to
+compare (lock N/A); the committed lock passes ``signoff lock`` in the project.
+Its record check found all 16 of S1's recorded figures equal. The own checks gave
+the results of section 4.2: all pass but the clock tree check, which fails its
+insertion and skew targets, so make signoff-lp exits with that failure.
+
 7 Open
 ======
 
 The release run of all three levels from a clean checkout (``make signoff
-SIGNOFF_FLAGS=--release``) was not made, so L12 is a candidate and not release
-2.0. From the runs of this record, the level alone takes about 15 minutes to
+SIGNOFF_FLAGS=--release``) was not made, only REL3 of the level alone, so L12
+is a candidate and not release 2.0. From the runs of this record, the level alone takes about 15 minutes to
 build (flow 7 minutes, GDS merge 8), 1 h 42 min to sign off with ``--record``
-and 11 minutes of own checks; releases 1.0 and 1.1 took 13.6 + 54 + 9.4 and
+and 11 minutes of own checks, and REL3 took 81 minutes for all of it with the
+release bars and release 1.0's flow; releases 1.0 and 1.1 took 13.6 + 54 + 9.4 and
 12.3 + 61.5 + 10.3 minutes in REL2.
 
 Not met on any run: the core clock's insertion of at most 3.0 ns (3.319 ns on

@@ -48,6 +48,7 @@ L9    0606e95 + changes   ECO        +0.231    0.000     +0.089     0         0 
 L10   0606e95 + changes   ECO        +0.360    0.000     +0.097     0         0    64,748  not recorded  lp.rst
 L11   4a3866a + changes   ECO        +0.279    0.000     +0.099     0         0    64,748  not recorded  lp.rst
 L12   4a3866a             ECO        +0.320    0.000     +0.088     0         0    64,748  not recorded  lp.rst
+REL3  deb57fb             ECO        +0.320    0.000     +0.088     0         0    64,748  not recorded  lp.rst
 ====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -84,3 +85,6 @@ from working changes name the commit they started from; those changes were
 committed afterwards or dropped (lp.rst, section 2). Their slacks are the
 sign-off's timing checks, the worst over every mode and corner. L12, the
 committed settings, went through the whole sign-off S1 (lp.rst, section 4).
+REL3 is a release run of the low-power level alone: a clean clone of commit
+deb57fb ran ``make signoff-lp`` with the release bars, rebuilt L12 byte for byte
+and passed the sign-off (lp.rst, section 6).

@@ -11,9 +11,9 @@ Appenzell-BFE Tape-out Checklist
 =======
 
 ``bfe_chip`` goes to tape-out as one signed-off flat block, with the views that
-``handoff/README.rst`` lists. Each target of the requirements has one row below,
-with the check that judges it, the figure, the run and commit that made it, and
-the place where the report excerpt stands. A target that is not met is open, and
+Hand-off lists. Each target of the requirements has one row below, with the
+check that judges it, the figure, the run and commit that made it, and the place
+where the report excerpt stands. A target that is not met is open, and
 its row in ``signoff/pending`` is named.
 
 The figures are those of run R13, the final layout on the outline frozen at RTL
@@ -25,8 +25,8 @@ those of commit dadd160, which narrowed the north and south supply straps to
 ``make signoff`` started after the sign-off (the end of
 ``build/signoff_r13.log``), and those of the hand-off from the views in
 ``handoff/``, which the release run wrote again, equal but for the run they
-name. The runs on this outline are recorded in ``runs/closure.rst``, and the
-whole sign-offs of R12 and R13 in ``runs/signoff_r13.rst``. R13's sign-off
+name. The runs on this outline are recorded in Closure on the Outline, and the
+whole sign-offs of R12 and R13 in Whole Sign-off of R12 and R13. R13's sign-off
 ended::
 
     PASS  drc          3 of 3 items passed, 5780 s
@@ -49,7 +49,7 @@ sign-off, with the release bars, ended::
 
 Every item has the same figure as in R13's sign-off, the record check found all
 14 recorded figures equal, and every own check passed with its fault failing
-(``runs/release_1_0.rst``). With the release bars the drc check ran 591 rules
+(Sign-off of Release 1.0). With the release bars the drc check ran 591 rules
 (the kit's main rules and density); the 863 of R13's run include the kit's extra
 rules. The figures of the rows below, given for R13, therefore hold for release
 1.0, and the views of ``handoff/`` are the release run's.
@@ -140,7 +140,7 @@ Scan outputs               0 to 10 ns           16.810 slow  3.334 fast   same  
 
 The scan clock's port skew was 1.214 ns on run R10 and is 0.860 ns on R13, after
 the ECO stage trims the scan inputs of the root multiplexers
-(``runs/closure.rst``, section 4). The board's driver (sg13g2_buf_4) and its 10 pF
+(Closure on the Outline, section 4). The board's driver (sg13g2_buf_4) and its 10 pF
 load on every port are in the constraints of every mode, as the sdc check
 confirmed, and the electrical check passed 22 of 22 items with that load.
 
@@ -155,29 +155,30 @@ run's rebuild of it, which is equal to it (section 1).
 Target          Limit                  Check                  Figure                          Excerpt                   State
 ==============  =====================  =====================  ==============================  ========================  ============
 IR, VDD         1.6%                   sign-off ir            0.22% (2.67 mV) at 67.6 mW;     handoff/power.txt;        met
-                                                              0.40% (4.77 mV) with the pad    runs/power.rst, section
-                                                              and strap path                  2.5
+                                                              0.40% (4.77 mV) with the pad    Supply Feed Points, Pad
+                                                              and strap path                  Paths and Power,
+                                                                                              section 2.5
 IR, VSS         1.6%                   sign-off ir            0.30% (3.65 mV) at 67.6 mW;     same                      met
                                                               0.90% (10.84 mV) with the pad
                                                               and strap path
-IR, IO rails    1.6%                   own io_rail_drop.py    IOVDD 0.011% (0.35 mV), IOVSS   runs/power.rst, section   met, own
-                                       on the DEF and the     0.010% (0.34 mV) at 2.87 mA;    2.6                       estimate
-                                       sign-off's pad power   TopMetal1 bands only; not
+IR, IO rails    1.6%                   own io_rail_drop.py    IOVDD 0.011% (0.35 mV), IOVSS   Supply Feed Points, Pad   met, own
+                                       on the DEF and the     0.010% (0.34 mV) at 2.87 mA;    Paths and Power,          estimate
+                                       sign-off's pad power   TopMetal1 bands only; not       section 2.6
                                                               judged by the sign-off
 Antenna         kit's rules            sign-off antenna       0 nets; output pad inputs not   report.json               met
                                                               checked, a diode at each
 DRC             kit's decks, clean     sign-off drc           0 markers of 863 rules; the     section 1; report.json    met
                                                               SRAM macros and pad cells are
                                                               black boxes
-Density         kit's density deck     sign-off drc           no density rule fails; Activ    doc/keepout.rst,          met
-                                                              36.4%, GatPoly 17.0%, Metal1    section 5
+Density         kit's density deck     sign-off drc           no density rule fails; Activ    Keep-out for the          met
+                                                              36.4%, GatPoly 17.0%, Metal1    Sensors, section 5
                                                               to Metal5 43.6 to 58.3%
 LVS             clean                  sign-off lvs           26 of 26; 322,906 instances,    report.json               met
                                                               86,624 nets, 46 ports
 Pads            66 on the interface    check_pinout.py on     66 of 66 bond pads at their     handoff/pinout.txt        met
                 specification's edges  the merged GDS         place, net and pad cell
-Keep-out        350 um, fill only      check_layout.py on     0 cells, wires and vias; 0 of   doc/keepout.rst,          met
-                                       DEF and GDS            49 GDS layers                   section 2
+Keep-out        350 um, fill only      check_layout.py on     0 cells, wires and vias; 0 of   Keep-out for the          met
+                                       DEF and GDS            49 GDS layers                   Sensors, section 2
 Signal layers   Metal1 to Metal5       sign-off routing       0 nets above Metal5, 0 above    report.json               met
                                                               TopMetal2
 Utilization     53%, window 50 to 56%  check_layout.py        51.98%                          build/signoff_r13.log     met
@@ -190,7 +191,7 @@ Outline         10.70 to 10.83 mm2     sign-off goals         3,289 x 3,289 um, 
 
 The utilization window is 3 points on either side of 53%. The outline was fixed at
 RTL freeze from the cells of run R7, and the hold cells have since fallen from
-10,007 to 5,106 in R13 (``runs/closure.rst``, section 6), so cells and macros now
+10,007 to 5,106 in R13 (Closure on the Outline, section 6), so cells and macros now
 fill 51.98% of the core less the keep-out. The window holds a change of about
 190,000 um2 of cells, 11% of their area (``scripts/check_layout.py``;
 Appenzell-BFE Blob-Feature Engine Specification, section 13.2). The sign-off's
@@ -203,12 +204,12 @@ stands in the locked limits, and the sign-off's goals check judged R13's die of
 
 The test targets are given in the following table (run R13, commit 38fcef1). The
 own checks ran on the routed netlist, DEF and database of ``build/r13``, and the
-test note (``doc/test.rst``) gives their method and results.
+Test Note gives their method and results.
 
 ===========  ======================  =================================  ======================  ============
 Target       Check                   Figure                             Excerpt                 State
 ===========  ======================  =================================  ======================  ============
-Scan         scan_shift.py and       8 of 8 chains of 1,696 or 1,697    doc/test.rst,           met
+Scan         scan_shift.py and       8 of 8 chains of 1,696 or 1,697    Test Note,              met
              scan_capture.py on the  flip-flops shift; 108,576          section 2.2
              routed netlist, also    captures of 13,572 registers, 0
              timed at both corners;  differ; no timing violation at
@@ -217,7 +218,7 @@ Scan         scan_shift.py and       8 of 8 chains of 1,696 or 1,697    doc/test
 Chains       scan-chains and         8 chains; the committed            handoff/scan_chains     met
              check-scan-chains       description is the routed          .txt
                                      design's
-BIST         sign-off bench and      run test=bist passes on the RTL    doc/test.rst,           met
+BIST         sign-off bench and      run test=bist passes on the RTL    Test Note,              met
              gatesim;                and both netlists; BIST over SPI   section 3.2
              bist_gate.py; slack     on the routed netlist passes and
                                      flags a stuck macro bit; bist
@@ -246,7 +247,8 @@ not covered by a passing check.
 Item                           Figure                                              State
 =============================  ==================================================  ============
 IR of IOVDD and IOVSS          not analysed by the sign-off; own estimate 0.011%   own estimate
-                               (runs/power.rst, section 2.6)
+                               (Supply Feed Points, Pad Paths and Power,
+                               section 2.6)
 Inside the SRAM macros and     black boxes in the sign-off's DRC and LVS           not checked
 the kit's pad cells
 RTL comparison                 293 of 43,946 compare points rest on random runs    not proved
@@ -257,35 +259,35 @@ ATPG                           no pattern set and no fault coverage             
 ====================================
 
 Release 1.1 is the metal-only change of level ``bfe_chip_eco1`` on release 1.0's
-final database (``runs/eco1.rst``). Its rows are given in the following table,
-from the release run REL2 of commit b3ff213 (``runs/eco1.rst``, section 5), in
+final database (Engineering Change 1). Its rows are given in the following table,
+from the release run REL2 of commit b3ff213 (Engineering Change 1, section 5), in
 which a clean checkout built both levels with ``make signoff
 SIGNOFF_FLAGS=--release``.
 
 ============  ========================  ====================================  ====================  ======
 Target        Check                     Figure                                Excerpt               State
 ============  ========================  ====================================  ====================  ======
-Frozen        sign-off frozen and       base layers, ports, pins, pin order,  runs/eco1.rst,        met
-              goals; eco_nets.py;       outline and clock tree unchanged; 0   sections 3 and 5
-              gds_compare.py --layers   cells added, removed, moved or
+Frozen        sign-off frozen and       base layers, ports, pins, pin order,  Engineering           met
+              goals; eco_nets.py;       outline and clock tree unchanged; 0   Change 1, sections 3
+              gds_compare.py --layers   cells added, removed, moved or        and 5
                                         resized; 42 nets rerouted, all with
                                         changed pins; only Metal1 to Metal5,
                                         their vias and fill differ
-Equivalence   sign-off equiv and rtl    the change's netlist proved equal to  runs/eco1.rst,        met
-                                        the resynthesized patched RTL         section 5
-Function      sign-off bench, gatesim,  12 runs pass on the patched RTL and   runs/eco1.rst,        met
-              mutants, coverage,        both netlists; mutants 27 of 30, 18   section 5
+Equivalence   sign-off equiv and rtl    the change's netlist proved equal to  Engineering           met
+                                        the resynthesized patched RTL         Change 1, section 5
+Function      sign-off bench, gatesim,  12 runs pass on the patched RTL and   Engineering           met
+              mutants, coverage,        both netlists; mutants 27 of 30, 18   Change 1, section 5
               faults                    of 20; 4 planted faults in the new
                                         logic caught
-Spares used   spare map; own spare      15 cells of 7 groups; 148.0 um to     runs/eco1.rst,        met
-              reach with the used       the nearest of 259 whole groups       section 2
+Spares used   spare map; own spare      15 cells of 7 groups; 148.0 um to     Engineering           met
+              reach with the used       the nearest of 259 whole groups       Change 1, section 2
               groups left out           (limit 150 um)
 Scan          chain description;        chain 2 at 1,697 with FRAME_DONE      handoff/1.1/          met
               scan_shift.py and         after status[5]; 8 of 8 chains        scan_chains.txt;
-              scan_capture.py, also     shift; 108,584 captures of 13,573     doc/test.rst,
+              scan_capture.py, also     shift; 108,584 captures of 13,573     Test Note,
               timed at both corners     registers, 0 differ                   section 1.6
-Timing        sign-off slack, clocks,   every mode and corner as in release   runs/eco1.rst,        met
-              electrical                1.0; new paths at +3.121 ns setup     section 4
+Timing        sign-off slack, clocks,   every mode and corner as in release   Engineering           met
+              electrical                1.0; new paths at +3.121 ns setup     Change 1, section 4
                                         and +0.324 ns hold at worst
 ============  ========================  ====================================  ====================  ======
 
@@ -295,26 +297,30 @@ Timing        sign-off slack, clocks,   every mode and corner as in release   ru
 The low-power level ``bfe_chip_lp`` is judged against every target of release
 1.0 and the goal of at most 70.0 mW on the workload. Its figures come from run
 L12, the layout of the committed settings, and its whole sign-off S1
-(``runs/lp.rst``, section 4). L12 is not a release until a release run of all
-three levels from a clean checkout has signed it off.
+(Low-Power Implementation Runs, section 4). L12 is not a release until a
+release run of all three levels from a clean checkout has signed it off.
 
 =============  ========================  ====================================  ====================  =======
 Target         Check                     Figure                                Excerpt               State
 =============  ========================  ====================================  ====================  =======
-Power          sign-off power and goal   66.690 mW on the workload (goal       runs/lp.rst,          met
-                                         70.0 mW; release 1.1 76.94 mW)        section 4.3
-Drop-in        sign-off frozen; own      ports, pins, pin order, outline and   runs/lp.rst,          met
-               floorplan check against   TopVia1 to TopMetal2 as release 1.0;  sections 4 and 6
-               release 1.0               13 macros at release 1.0's places
-Timing         sign-off slack, clocks,   setup +0.320 ns (dsc_data[2]), hold   runs/lp.rst,          met
-               electrical, corners       +0.088 ns, every mode and corner      section 4.2
-Clock tree     own clock tree check      insertion 3.319 ns (3.0), skew        runs/lp.rst,          not met
-                                         0.481 and 0.363 ns (0.25); slew       section 4.1
-                                         within the Liberty at every corner
-Hold cells     added-cell record         3,625 outside the descriptor port     runs/lp.rst,          not met
-                                         (aim about 2,150), 178 at the port    section 5
-Whole          sign-off, all checks;     SIGNOFF PASS, 31 passed; every own    runs/lp.rst,          met
-sign-off       own checks                check passes but the clock tree's     section 4.2
+Power          sign-off power and goal   66.690 mW on the workload (goal       Low-Power             met
+                                         70.0 mW; release 1.1 76.94 mW)        Implementation Runs,
+                                                                               section 4.3
+Drop-in        sign-off frozen; own      ports, pins, pin order, outline and   Low-Power             met
+               floorplan check against   TopVia1 to TopMetal2 as release 1.0;  Implementation Runs,
+               release 1.0               13 macros at release 1.0's places     sections 4 and 6
+Timing         sign-off slack, clocks,   setup +0.320 ns (dsc_data[2]), hold   Low-Power             met
+               electrical, corners       +0.088 ns, every mode and corner      Implementation Runs,
+                                                                               section 4.2
+Clock tree     own clock tree check      insertion 3.319 ns (3.0), skew        Low-Power             not met
+                                         0.481 and 0.363 ns (0.25); slew       Implementation Runs,
+                                         within the Liberty at every corner    section 4.1
+Hold cells     added-cell record         3,625 outside the descriptor port     Low-Power             not met
+                                         (aim about 2,150), 178 at the port    Implementation Runs,
+                                                                               section 5
+Whole          sign-off, all checks;     SIGNOFF PASS, 31 passed; every own    Low-Power             met
+sign-off       own checks                check passes but the clock tree's     Implementation Runs,
+                                                                               section 4.2
 Release run    make signoff with the     all three levels not run; REL3 of     README, section 1.5   open
                release bars, clean       the level alone: SIGNOFF PASS, L12
                checkout, all levels      rebuilt byte for byte

@@ -75,7 +75,7 @@ The change of release 1.1 (Appenzell-BFE Blob-Feature Engine Specification,
 section 1, and the interface specification, section 3) was reviewed in the same
 way before its patch was written, against the requirements and release 1.0's
 netlist, spare groups and chain description. Its findings are given in the
-following table. The runs named are recorded in ``runs/eco1.rst``.
+following table. The runs named are recorded in Engineering Change 1.
 
 ===  ==========================================  ========  ==========================================  ====================================
 No.  Failing case                                Severity  Fix                                         Covered by
@@ -104,7 +104,7 @@ The plan of release 2.0 (Appenzell-BFE Blob-Feature Engine Specification,
 sections 2 and 14) was reviewed against the requirements, release 1.1's power
 breakdown, the record of cells added after synthesis, the timing budget and the
 clock tree script. Its findings are given in the following table. The runs
-named are recorded in ``runs/lp.rst``.
+named are recorded in Low-Power Implementation Runs.
 
 ===  ==========================================  ========  ==========================================  ====================================
 No.  Failing case                                Severity  Fix                                         Covered by
@@ -115,13 +115,14 @@ P1   Leaf clusters of 20 to 30 sinks break the   high      Leaves keep at most 8
      nets                                                  edge allowed so that a small driver takes   breakdown
                                                            a whole cluster
 P2   Balancing the descriptor port's leaf        medium    The divider's lead is the lever; it stays   Hold cells by class with the port
-     leaves its hold cells, since the divided              at 0.6 ns, now taken from an upper net of   counted apart (runs/lp.rst,
-     clock arrives 0.6 to 0.7 ns after the                 the tree, and the port's hold cells are     section 3); sign-off hold and scan
-     core clock at the fast corner                         counted apart                               timing at both corners
+     leaves its hold cells, since the divided              at 0.6 ns, now taken from an upper net of   counted apart (Low-Power
+     clock arrives 0.6 to 0.7 ns after the                 the tree, and the port's hold cells are     Implementation Runs, section 3);
+     core clock at the fast corner                         counted apart                               sign-off hold and scan timing at
+                                                                                                       both corners
 P3   The patched copy of the tree is made        medium    The copy depends on every file that git     A rebuild after an edit of one flow
      again only when the patch, the RTL, the               lists outside build/                        script shows the edit in the copy
-     testbench or the Python scripts change, so                                                        (runs/lp.rst, section 5)
-     a run can lay out with a stale flow script
+     testbench or the Python scripts change, so                                                        (Low-Power Implementation Runs,
+     a run can lay out with a stale flow script                                                        section 5)
 P4   The frozen table does not hold the grid     low       [frozen] also keeps TopVia1 to TopMetal2;   Sign-off frozen on the level; own
      or the macro places, so a shifted strip or            the floorplan check compares the 13         floorplan check against release
      strap still passes                                    macros' places and orientations with        1.0, seen failing on a macro moved

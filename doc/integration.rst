@@ -82,6 +82,6 @@ level is needed. ``make handoff`` builds every view from a clean checkout into
 the routed netlist with and without supply pins, an abstract LEF, the extraction
 and a Liberty timing model at each sign-off corner, the constraints of each mode,
 the chain description, the pinout, the spare-cell map, the power summary and a
-timing summary. ``handoff/README.rst`` lists the views and how each corner is
+timing summary. The document Hand-off lists the views and how each corner is
 made, and ``handoff/manifest.txt`` gives the size, SHA-256, run and commit of each.
 The README gives the sign-off status.

@@ -762,7 +762,7 @@ twice that. The outline follows from the measured areas at RTL freeze.
 13.2 Outline at RTL Freeze
 --------------------------
 
-The outline is derived from the routed design of run R7 (runs/runs.rst), whose
+The outline is derived from the routed design of run R7 (Flow Runs), whose
 areas are given in the following table. Standard cells count without fill and
 decap, and include the clock trees, spare groups, scan-mode delay cells, hold
 buffers and antenna diodes.
@@ -881,7 +881,7 @@ multiplexer's scan input, on the extracted design, until it is within half a
 cell of the core clock's mean. The core clock reaches its registers at 2.84 to
 3.32 ns at the slow corner against 3.74 to 4.50 ns in release 1.1, and the SRAM
 clock pins run up to 0.65 ns ahead of the registers' mean (run L12,
-``runs/lp.rst``).
+Low-Power Implementation Runs).
 
 The constraints set no slew limit on clock paths, so clock-pin slew is held only
 to the Liberty limits and to the sign-off's 150 ps at the typical corner. The

@@ -147,7 +147,7 @@ the functional mode.
 
 Release 1.1 puts FRAME_DONE (STATUS bit 7) on the spare flip-flop
 ``spare_68_flop`` and stitches it into chain 2 between ``u_core.u_spi.status[5]``
-and ``u_core.u_spi.irq`` (``runs/eco1.rst``). The tables above then change as
+and ``u_core.u_spi.irq`` (Engineering Change 1). The tables above then change as
 follows, and everything else stands.
 
 =======================================  =========  =========
@@ -166,7 +166,7 @@ trees of the other registers of the register block. IRQ_MASK bit 7 was already
 a register on chain 1 and keeps its place. The capture check of release 1.1
 reads the spare cell as the RTL register ``u_core.u_spi.status[7]`` by a list
 that the change's spare map writes. Its results on the change's netlist are
-given in ``runs/eco1.rst``, section 6: every chain shifts, and all 13,573
+given in Engineering Change 1, section 6: every chain shifts, and all 13,573
 compared registers capture as the patched RTL computes, also with the routed
 delays at both corners.
 

@@ -56,7 +56,8 @@ own feed point from R10 on.
 ========================
 
 The cells added after synthesis are tabulated by ``make added-cells``
-(``runs/added_cells.rst``). Three causes of hold cells were taken at their cause:
+(Cells Added After Synthesis). Three causes of hold cells were taken at their
+cause:
 
 * The functional and BIST hold margin was 0.15 ns beyond the 50 ps uncertainty.
   R7's whole sign-off met hold by 0.115 ns at worst with it, so it is now the
@@ -148,8 +149,9 @@ They are the north and south supply straps of section 2, 40 to 65 um wide. In
 R13 each of them is 28 um wide and centred on the grid's stripe of its net that
 lies in its way, which it takes in whole, so that no notch forms beside it, and
 its vias spread along the strap clear of the grid's own. The pad paths to the
-ring rise by the narrower straps, which ``runs/power.rst`` gives for R13. The
-placement of R13 differs slightly from R12's and takes 5,106 hold cells against
-4,115.
+ring rise by the narrower straps, as Supply Feed Points, Pad Paths and Power
+gives for R13. The placement of R13 differs slightly from R12's and takes 5,106
+hold cells against 4,115.
 
-R13 went through the whole sign-off, which ``runs/signoff_r13.rst`` records.
+R13 went through the whole sign-off, which is recorded in Whole Sign-off of R12
+and R13.

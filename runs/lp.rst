@@ -387,11 +387,11 @@ the plan had counted as a risk, and the spare flip-flops nothing.
 5 Hold Cells and Added Cells
 ============================
 
-The hold cells are classed by the method of ``runs/added_cells.rst`` (``make
-added-cells``), and those whose path ends at a register of the descriptor port
-(``u_core.u_dsc``) are counted apart. The following table gives them for
-release 1.1 (the layout of release 1.0, which the change left as it was) and
-three runs.
+The hold cells are classed by the method of Cells Added After Synthesis
+(``make added-cells``), and those whose path ends at a register of the
+descriptor port (``u_core.u_dsc``) are counted apart. The following table
+gives them for release 1.1 (the layout of release 1.0, which the change left as
+it was) and three runs.
 
 ====================  ===========  ======  ======  ======
 Class                 Release 1.1      L2      L7     L12

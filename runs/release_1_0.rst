@@ -119,7 +119,7 @@ levels         n/a                          no macro is a hardened block
 =============  ======  ===================  =================================================
 
 Every item of every check has the same text as in R13's sign-off
-(``runs/signoff_r13.rst``) but for the paths of the report folders and two
+(Whole Sign-off of R12 and R13) but for the paths of the report folders and two
 differences that the release bars make:
 
 * The record check, which R13's ``--record`` run could not judge, compared all

@@ -14,49 +14,49 @@ Every run that decided something is listed in the following table. Slacks are at
 the slow corner with 5% derate and 0.26 ns setup uncertainty, with ideal clocks
 before the clock tree. Area is the standard-cell area without fill and decap.
 
-====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
+====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  =============================
 Run   Commit              Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells   Area (um2)    Record
-====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
-P1    af53436             placement  -0.552    -2.834    not run    n/a       n/a  81,217  not recorded  trial_placement.rst
-P2    af53436 + RTL       placement  -6.532    -8.203    not run    n/a       n/a  74,611  1,474,730     scan_paths.rst
-P3    d286ac3             placement  -0.396    -1.457    not run    n/a       n/a  74,611  1,474,730     scan_paths.rst
-R1    590a574 + back end  route      +0.077    0.000     -0.143     0         0    64,790  1,570,216     signoff_first.rst
-R2    4098e10             route      +0.269    0.000     +0.057     0         0    64,790  1,635,119     signoff_modes.rst
-R3    7ec50b4 + divider   route      -0.158    -0.283    +0.007     0         0    64,962  not recorded  signoff_modes.rst
-R4    53aec63             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     signoff_modes.rst
-R5    266ef5f             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     signoff_modes.rst
-R6    311d0ce             ECO        +0.077    0.000     +0.087     0         0    64,962  1,653,791     signoff_modes.rst
-R7    2af6ecf             ECO        +0.059    0.000     +0.090     0         0    64,962  1,670,424     signoff_modes.rst
-R8    eca1926 + outline   ECO        +0.277    0.000     +0.078     0         758  64,962  1,614,310     closure.rst
-R9    R8 + hold causes    ECO        +0.252    0.000     +0.092     0         758  64,962  1,621,983     closure.rst
-R10   2ab2912             ECO        +0.186    0.000     +0.090     0         0    64,962  1,593,370     closure.rst
-R12   00fd566             ECO        +0.267    0.000     +0.083     0         0    64,962  1,595,086     closure.rst
-R13   dadd160             ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     closure.rst
-REL   86a033d             ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     release_1_0.rst
-E1    107ff63             change     +0.337    0.000     +0.070     0         0    64,711  1,604,781     eco1.rst
-E2    f463d17             change     +0.337    0.000     +0.070     0         0    64,711  1,604,781     eco1.rst
-REL2  b3ff213             change     +0.337    0.000     +0.070     0         0    64,711  1,604,781     eco1.rst
-L1    c7a3446 + changes   ECO        +0.159    0.000     +0.096     0         0    64,748  not recorded  lp.rst
-L2    c7a3446 + changes   ECO        +0.330    0.000     +0.095     0         0    64,748  not recorded  lp.rst
-L3    c7a3446 + changes   ECO        +0.252    0.000     +0.089     0         0    64,748  not recorded  lp.rst
-L4    c7a3446 + changes   ECO        +0.178    0.000     +0.102     0         0    64,748  not recorded  lp.rst
-L5    c7a3446 + changes   ECO        +0.259    0.000     +0.093     0         0    64,748  not recorded  lp.rst
-L6    c7a3446 + changes   ECO        +0.275    0.000     +0.103     0         0    64,748  not recorded  lp.rst
-L7    0606e95             ECO        +0.327    0.000     +0.097     0         0    64,748  not recorded  lp.rst
-L8    0606e95 + changes   ECO        +0.205    0.000     +0.084     0         0    64,748  not recorded  lp.rst
-L9    0606e95 + changes   ECO        +0.231    0.000     +0.089     0         0    64,748  not recorded  lp.rst
-L10   0606e95 + changes   ECO        +0.360    0.000     +0.097     0         0    64,748  not recorded  lp.rst
-L11   4a3866a + changes   ECO        +0.279    0.000     +0.099     0         0    64,748  not recorded  lp.rst
-L12   4a3866a             ECO        +0.320    0.000     +0.088     0         0    64,748  not recorded  lp.rst
-REL3  deb57fb             ECO        +0.320    0.000     +0.088     0         0    64,748  not recorded  lp.rst
-====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  ===================
+====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  =============================
+P1    af53436             placement  -0.552    -2.834    not run    n/a       n/a  81,217  not recorded  Trial Placement
+P2    af53436 + RTL       placement  -6.532    -8.203    not run    n/a       n/a  74,611  1,474,730     Scan Data Checks
+P3    d286ac3             placement  -0.396    -1.457    not run    n/a       n/a  74,611  1,474,730     Scan Data Checks
+R1    590a574 + back end  route      +0.077    0.000     -0.143     0         0    64,790  1,570,216     First Routed Layout
+R2    4098e10             route      +0.269    0.000     +0.057     0         0    64,790  1,635,119     Timing in Every Mode
+R3    7ec50b4 + divider   route      -0.158    -0.283    +0.007     0         0    64,962  not recorded  Timing in Every Mode
+R4    53aec63             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     Timing in Every Mode
+R5    266ef5f             ECO        +0.119    0.000     +0.087     0         0    64,962  1,653,795     Timing in Every Mode
+R6    311d0ce             ECO        +0.077    0.000     +0.087     0         0    64,962  1,653,791     Timing in Every Mode
+R7    2af6ecf             ECO        +0.059    0.000     +0.090     0         0    64,962  1,670,424     Timing in Every Mode
+R8    eca1926 + outline   ECO        +0.277    0.000     +0.078     0         758  64,962  1,614,310     Closure on the Outline
+R9    R8 + hold causes    ECO        +0.252    0.000     +0.092     0         758  64,962  1,621,983     Closure on the Outline
+R10   2ab2912             ECO        +0.186    0.000     +0.090     0         0    64,962  1,593,370     Closure on the Outline
+R12   00fd566             ECO        +0.267    0.000     +0.083     0         0    64,962  1,595,086     Closure on the Outline
+R13   dadd160             ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     Closure on the Outline
+REL   86a033d             ECO        +0.277    0.000     +0.084     0         0    64,962  1,604,781     Sign-off of Release 1.0
+E1    107ff63             change     +0.337    0.000     +0.070     0         0    64,711  1,604,781     Engineering Change 1
+E2    f463d17             change     +0.337    0.000     +0.070     0         0    64,711  1,604,781     Engineering Change 1
+REL2  b3ff213             change     +0.337    0.000     +0.070     0         0    64,711  1,604,781     Engineering Change 1
+L1    c7a3446 + changes   ECO        +0.159    0.000     +0.096     0         0    64,748  not recorded  Low-Power Implementation Runs
+L2    c7a3446 + changes   ECO        +0.330    0.000     +0.095     0         0    64,748  not recorded  Low-Power Implementation Runs
+L3    c7a3446 + changes   ECO        +0.252    0.000     +0.089     0         0    64,748  not recorded  Low-Power Implementation Runs
+L4    c7a3446 + changes   ECO        +0.178    0.000     +0.102     0         0    64,748  not recorded  Low-Power Implementation Runs
+L5    c7a3446 + changes   ECO        +0.259    0.000     +0.093     0         0    64,748  not recorded  Low-Power Implementation Runs
+L6    c7a3446 + changes   ECO        +0.275    0.000     +0.103     0         0    64,748  not recorded  Low-Power Implementation Runs
+L7    0606e95             ECO        +0.327    0.000     +0.097     0         0    64,748  not recorded  Low-Power Implementation Runs
+L8    0606e95 + changes   ECO        +0.205    0.000     +0.084     0         0    64,748  not recorded  Low-Power Implementation Runs
+L9    0606e95 + changes   ECO        +0.231    0.000     +0.089     0         0    64,748  not recorded  Low-Power Implementation Runs
+L10   0606e95 + changes   ECO        +0.360    0.000     +0.097     0         0    64,748  not recorded  Low-Power Implementation Runs
+L11   4a3866a + changes   ECO        +0.279    0.000     +0.099     0         0    64,748  not recorded  Low-Power Implementation Runs
+L12   4a3866a             ECO        +0.320    0.000     +0.088     0         0    64,748  not recorded  Low-Power Implementation Runs
+REL3  deb57fb             ECO        +0.320    0.000     +0.088     0         0    64,748  not recorded  Low-Power Implementation Runs
+====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  =============================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
 generator, P2 and P3 with EXT_DIRS = 6 and the shared-multiplier moment
 generator. R1 adds the clock gates, runs the back-end stages to a merged GDS and
 gives its slacks from the flow's own extraction (setup at the slow corner, hold at
 the fast one); its overflow and DRC columns are the router's counts after detailed
-routing. The whole sign-off of R1 is in signoff_first.rst.
+routing. The whole sign-off of R1 is in First Routed Layout.
 
 From R2 on, the hold column is the worst over the functional, BIST and scan modes
 at both corners, which is the scan mode's at the fast corner. R3 changed the
@@ -64,27 +64,29 @@ constraints, which changed synthesis and gave a slightly larger outline. R4 adds
 the ECO stage, whose figures are after its own extraction. R5 is R4's layout
 rebuilt with a corrected clock report and the bond pad exits in the GDS. R6 adds
 the design repair on the test-mode nets and R7 the trimmed scan balance; both went
-through the whole sign-off (signoff_modes.rst). R8 to R12 are built on the outline
-fixed at RTL freeze, with the changes of closure.rst; R11 stopped in its ECO stage
-and is not kept. R12 and R13 went through the whole sign-off (signoff_r13.rst).
+through the whole sign-off (Timing in Every Mode). R8 to R12 are built on the
+outline fixed at RTL freeze, with the changes of Closure on the Outline; R11
+stopped in its ECO stage and is not kept. R12 and R13 went through the whole
+sign-off (Whole Sign-off of R12 and R13).
 REL is the release run of release 1.0: a clean checkout of commit 86a033d with an
 empty build folder ran ``make signoff`` with the release bars. It rebuilt R13's
 layout byte for byte (GDS dates aside), so its row repeats R13's, and its whole
-sign-off passed (release_1_0.rst).
+sign-off passed (Sign-off of Release 1.0).
 E1 and E2 are engineering change 1 on R13's database (release 1.1): no cell is
 added or moved, and their slacks are the whole sign-off's (E1) or its timing
 checks' (E2), the worst over every mode and corner, equal to R13's sign-off
 figures. Their cells are the patched RTL's synthesis. E1 took the old next
 state of two registers from in front of their hold cells, E2 from their D pins
-(eco1.rst, section 2). REL2 is the release run of both levels: a clean
-checkout ran ``make signoff`` with the release bars, rebuilt REL's layout byte
+(Engineering Change 1, section 2). REL2 is the release run of both levels: a
+clean checkout ran ``make signoff`` with the release bars, rebuilt REL's layout byte
 for byte and E2's change, and passed both sign-offs.
 L1 to L12 are the low-power level (the candidate for release 2.0), laid out
 again from the patched RTL's synthesis with the level's settings. Runs built
 from working changes name the commit they started from; those changes were
-committed afterwards or dropped (lp.rst, section 2). Their slacks are the
-sign-off's timing checks, the worst over every mode and corner. L12, the
-committed settings, went through the whole sign-off S1 (lp.rst, section 4).
+committed afterwards or dropped (Low-Power Implementation Runs, section 2).
+Their slacks are the sign-off's timing checks, the worst over every mode and
+corner. L12, the committed settings, went through the whole sign-off S1
+(Low-Power Implementation Runs, section 4).
 REL3 is a release run of the low-power level alone: a clean clone of commit
 deb57fb ran ``make signoff-lp`` with the release bars, rebuilt L12 byte for byte
-and passed the sign-off (lp.rst, section 6).
+and passed the sign-off (Low-Power Implementation Runs, section 6).

@@ -14,7 +14,7 @@ Both runs are built on the outline fixed at RTL freeze and went through the whol
 sign-off in the functional, scan and BIST modes, each run alone on the machine,
 with ``make signoff BUILD=build/rN SIGNOFF_DIR=build/signoff_rN``. R12's layout
 is that of commit 00fd566 and R13's that of commit dadd160, which narrows the
-north and south supply straps (``runs/closure.rst``, section 6). A first run of
+north and south supply straps (Closure on the Outline, section 6). A first run of
 R13's sign-off beside the end of R12's filled the memory and was killed; the
 run below is its repeat, alone.
 

@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ===========================================
-Low-Power Implementation Runs (L1 to L12)
+Low-Power Implementation Runs (L1 to L17)
 ===========================================
 
 Level ``bfe_chip_lp`` lays out revision 1.1 again from synthesis, in the
@@ -476,7 +476,131 @@ Its record check found all 16 of S1's recorded figures equal. The own checks gav
 the results of section 4.2: all pass but the clock tree check, which fails its
 insertion and skew targets, so make signoff-lp exits with that failure.
 
-7 Open
+7 Attempts on the Clock Tree Targets
+====================================
+
+After S1, three further attempts were made on the insertion and skew targets
+of section 2, runs L13 to L16. Each started from L12's settings in a scratch
+copy of the patched tree with 4 layout threads (L12's placement and tree came
+out the same at 4 and 8 threads), and none was committed: the settings below
+were given on make's command line, and the own top of L15 and L16 was a
+working change to ``flow/cts.tcl`` that was dropped. Figures at the tree and
+routing stages are the flow's own (its estimate after the tree, its
+extraction after routing, the kit's Liberty), which read about 0.6 ns later
+than the sign-off's at the slow corner; the same figures for L12 are given
+beside them.
+
+7.1 Where L12's Insertion Goes
+------------------------------
+
+A walk up the tree from each core register of L12's routed database, on S1's
+extraction (a script in the scratch copy), gave the cells' places along each
+clock path. The paths wander over the core: from the root multiplexer at the
+south pad, the first buffer sits beside it, the second 1,605 um away at
+(2182, 1202), and the next levels hop back and forth by 830, 556, 411 and 405
+um on average. A register's clock runs 4,643 um on average (at most 6,580)
+against 2,031 um straight from the root (at most 3,324), and its arrival
+follows the length of that path (correlation 0.65) rather than its distance
+from the root (0.07). Of the 11,861 paths, 7,668 pass a clock gate; 159 gates
+clock registers, the largest 1,024, 540 and 512 of them.
+
+The tree builder reported for L12 a tree balanced with 426 ps held back for
+cells, legalizing and routing, more than the -max_skew of 150 ps, and a
+builder's skew of 743 ps over all sinks, with clock gates reached up to 2.5
+ns before the last register. The flow's own figures for the core registers
+were 2.894 to 3.124 ns (spread 0.230) after the tree and 3.459 to 3.887 ns
+(0.428) after routing: the tree's balance holds on placement estimates and is
+lost in routing.
+
+7.2 Runs
+--------
+
+===  =================================================  ===============  ===============  =========================
+Run  Change against L12                                 After the tree   After routing    Verdict
+===  =================================================  ===============  ===============  =========================
+L13  tree builder options, four builds (below)          see below        not routed       no gain
+L14  the tool's own tree repair on L12's routed         n/a              no change kept   round undone by the tool
+     database, skew limit 0.2 ns, two rounds
+L15  own top: H-tree to 16 taps, trees below gates      2.716 to 3.154   3.338 to 3.882   setup +0.073 (flow)
+     built first, deep gates on upper nets, delay       (0.438)          (0.539)
+     cells to the latest group
+L16  L15 with the clock nets above the leaves on        2.641 to 3.140   3.303 to 3.837   power 73.53 mW,
+     Metal4 and Metal5                                  (0.499)          (0.535)          scan port skew
+L17  L16 with buf_2 alone at the leaves                 2.736 to 3.172   3.334 to 3.817   power 73.46 mW
+                                                        (0.436)          (0.483)
+===  =================================================  ===============  ===============  =========================
+
+The figures are the core registers' clock arrival at the slow corner, least
+to most, and their spread, in ns, from the flow's reports; L12 gave 2.894 to
+3.124 (0.230) and 3.459 to 3.887 (0.428).
+
+L13 built the tree of L12 with other options of the tree builder. Without
+skew on purpose (-may_skew 0) it built the same tree as L12. Without timing
+(-no_timing) the registers came at 3.427 to 3.868 ns after the tree (spread
+0.441), with a larger skew limit of 0.30 ns at 3.287 to 3.743 (0.456), and of
+0.55 ns, which the builder's message names as leaving room for its reserve,
+at 3.205 to 3.509 (0.304). None was routed.
+
+L14 ran the tool's repair of standing trees on L12's routed database with a
+skew limit of 0.2 ns. The tool measured the routed skew of clk at 1,595 ps
+over all its sinks, the SRAM clock pins that run 0.6 ns ahead on purpose
+among them; its one round changed 1,454 clock cells and connections and was
+undone by the tool itself, since setup fell from +0.309 to +0.167 ns and hold
+from -0.001 to -0.085 ns. It cannot tell the intended SRAM and divider leads
+from skew.
+
+L15 built its own top for the core clock, as the plan lays it out (plan,
+section 11): a buffer beside the root multiplexer, a trunk to
+the core centre, and two levels of an H-tree whose branches each have their
+own driver, down to 16 taps at the centres of the core's sixteenths, all
+buf_16. The trees below the clock gates are built first, so that each gate's
+depth is known (0.83 to 2.16 ns, gate included); the taps' trees are built
+next, with the shallower gates as sinks; the 130 gates deeper than 1.0 ns
+hang, through a buf_8 each, on the net of the top whose arrival suits their
+depth; and delay cells in front of the taps and those buffers bring each
+group to the latest one. The top reached the taps at 1.74 to 1.81 ns, and
+within a group registers came within 0.1 ns of each other even after routing.
+But the groups' means spread over 3.31 to 3.83 ns after routing, the latest
+group set the insertion, and the flow's setup after the ECO stage fell from
++0.283 to +0.073 ns.
+
+L16 held the nets above the leaves to Metal4 and Metal5 on L15's top and went
+through the sign-off's power, slack, electrical, constrained, clocks and
+structure checks. It drew 73.53 mW (L12 66.69), with setup +0.259 and hold
++0.085 ns, and failed the clocks check on the scan mode's port skew (1.231
+ns against 1.2, at ``u_core.u_dsc.ready_fall``). The own clock tree check on
+its extraction read 2.769 to 3.301 ns at the slow corner (mean 2.956, skew
+0.532) and a skew of 0.327 ns at the fast corner, against L12's 2.838 to 3.319
+(mean 3.050, skew 0.481) and 0.363. Its tree held 673 buf_16, 381 buf_8,
+1,433 buf_4 and 398 buf_2, with 172 delay cells, against L12's 252, 483, 113
+and 1,837: built net by net, the trees took buf_4 leaves. L17 held the leaves
+to buf_2 and passed all six checks, with setup +0.322 and hold +0.090 ns, but
+drew 73.46 mW all the same. Its own clock tree check read 2.798 to 3.262 ns
+(mean 3.010, skew 0.464) at the slow corner and a skew of 0.254 ns at the fast
+one. The extra power comes with the tree's upper cells (673 buf_16 and 590
+buf_8 against 252 and 483) and the top's long wires, and the balanced trees
+took more hold cells (counted by name in the final DEF): 5,726 in L15, 8,340 in L16 and 7,350 in L17, against
+3,803 in L12.
+
+7.3 What They Show
+------------------
+
+The insertion is set by the deepest gated trees: a gate that clocks 1,024
+registers through buf_2 leaves with a 200 ps edge needs up to 2.16 ns below
+its clock pin at the flow's estimate, so that even on the root net its
+registers come at about 3.0 ns by the flow's estimate. A shorter top, as in
+L15 and L16, lowers the mean by about 0.1 ns but not the latest register.
+Meeting 3.0 ns at the sign-off needs these gates copied, so that each copy's
+tree is shallower. The tree builder's option to copy integrated clock gates
+where equivalence can be proven, given on L17's settings, copied none and
+built the same trees; copies made by the flow itself were not tried. The skew target
+needs the groups balanced again on the routed extraction, at the ECO stage,
+where routing moves them by up to 0.5 ns; the top of L15 keeps each group
+within 0.1 ns, so that a balance of some 150 groups would suffice, but it was
+not built. Neither attempt met the targets, and neither is taken into the
+level.
+
+8 Open
 ======
 
 The release run of all three levels from a clean checkout (``make signoff

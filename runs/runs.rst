@@ -49,6 +49,11 @@ L10   0606e95 + changes   ECO        +0.360    0.000     +0.097     0         0 
 L11   4a3866a + changes   ECO        +0.279    0.000     +0.099     0         0    64,748  not recorded  Low-Power Implementation Runs
 L12   4a3866a             ECO        +0.320    0.000     +0.088     0         0    64,748  not recorded  Low-Power Implementation Runs
 REL3  deb57fb             ECO        +0.320    0.000     +0.088     0         0    64,748  not recorded  Low-Power Implementation Runs
+L13   227d6c0 + changes   tree       not run   not run   not run    n/a       n/a  64,748  not recorded  Low-Power Implementation Runs
+L14   227d6c0 + changes   ECO        n/a       n/a       n/a        n/a       n/a  64,748  not recorded  Low-Power Implementation Runs
+L15   227d6c0 + changes   ECO        +0.073    0.000     +0.086     0         0    64,748  not recorded  Low-Power Implementation Runs
+L16   227d6c0 + changes   ECO        +0.259    0.000     +0.085     0         0    64,748  not recorded  Low-Power Implementation Runs
+L17   227d6c0 + changes   ECO        +0.322    0.000     +0.090     0         0    64,748  not recorded  Low-Power Implementation Runs
 ====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  =============================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -90,3 +95,9 @@ corner. L12, the committed settings, went through the whole sign-off S1
 REL3 is a release run of the low-power level alone: a clean clone of commit
 deb57fb ran ``make signoff-lp`` with the release bars, rebuilt L12 byte for byte
 and passed the sign-off (Low-Power Implementation Runs, section 6).
+L13 to L17 are attempts on the clock tree targets after S1, none of them taken
+into the level (Low-Power Implementation Runs, section 7). L13 built four trees
+with other options of the tree builder and was judged after the tree, L14 ran
+the tool's own tree repair on L12's routed database and kept nothing, L15's
+slacks are the flow's own after its ECO stage, and L16 and L17 went through the
+sign-off's timing checks.

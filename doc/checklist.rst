@@ -291,14 +291,15 @@ Timing        sign-off slack, clocks,   every mode and corner as in release   En
                                         and +0.324 ns hold at worst
 ============  ========================  ====================================  ====================  ======
 
-9 Low-Power Implementation (Release 2.0 Candidate)
-==================================================
+9 Low-Power Implementation (Release 2.0)
+========================================
 
 The low-power level ``bfe_chip_lp`` is judged against every target of release
 1.0 and the goal of at most 70.0 mW on the workload. Its figures come from run
 L12, the layout of the committed settings, and its whole sign-off S1
-(Low-Power Implementation Runs, section 4). L12 is not a release until a
-release run of all three levels from a clean checkout has signed it off.
+(Low-Power Implementation Runs, section 4). Release 2.0 is commit 227d6c0,
+whose settings give L12, and the release run REL4 signed off all three levels
+from a clean checkout (Low-Power Implementation Runs, section 8).
 
 =============  ========================  ====================================  ====================  =======
 Target         Check                     Figure                                Excerpt               State
@@ -314,14 +315,14 @@ Timing         sign-off slack, clocks,   setup +0.320 ns (dsc_data[2]), hold   L
                                                                                section 4.2
 Clock tree     own clock tree check      insertion 3.319 ns (3.0), skew        Low-Power             not met
                                          0.481 and 0.363 ns (0.25); slew       Implementation Runs,
-                                         within the Liberty at every corner    section 4.1
+                                         within the Liberty at every corner    sections 4.1 and 7
 Hold cells     added-cell record         3,625 outside the descriptor port     Low-Power             not met
                                          (aim about 2,150), 178 at the port    Implementation Runs,
-                                                                               section 5
+                                                                               sections 5 and 7
 Whole          sign-off, all checks;     SIGNOFF PASS, 31 passed; every own    Low-Power             met
 sign-off       own checks                check passes but the clock tree's     Implementation Runs,
                                                                                section 4.2
-Release run    make signoff with the     all three levels not run; REL3 of     README, section 1.5   open
-               release bars, clean       the level alone: SIGNOFF PASS, L12
-               checkout, all levels      rebuilt byte for byte
+Release run    make signoff with the     REL4: SIGNOFF PASS for all three      Low-Power             met
+               release bars, clean       levels, every layout rebuilt byte     Implementation Runs,
+               checkout, all levels      for byte, 3 h 58 min in all           section 8
 =============  ========================  ====================================  ====================  =======

@@ -1,11 +1,11 @@
 .. ============================================================================
 .. release_notes.rst
-.. What releases 1.0 and 1.1 of bfe_chip contain, and their known limits
+.. What releases 1.0, 1.1 and 2.0 contain, and their known limits
 .. ============================================================================
 
-=======================================
-Appenzell-BFE Release 1.0 and 1.1 Notes
-=======================================
+=============================================
+Appenzell-BFE Release 1.0, 1.1 and 2.0 Notes
+=============================================
 
 1 Release
 =========
@@ -173,41 +173,37 @@ The known limits of release 1.0 stand for release 1.1. The change adds these:
   1.0: the core closes the open frame at the next frame start and counts it.
   The rule now states this for both revisions; the RTL is unchanged.
 
-6 Release 2.0 Candidate
-=======================
+6 Release 2.0
+=============
 
-The candidate for release 2.0 is the low-power implementation of revision
-1.1, level ``bfe_chip_lp``: the same function, registers and ID (0xBFE2), pins,
-pad order, die, macros and their places, and supply grid as release 1.1, laid
-out again from synthesis (Low-Power Implementation Runs). Its clock tree drives
-the leaves with buf_2 and buf_4, starts at root multiplexers in front of the
-clock pads, and leaves the idle spare flip-flops unclocked. Run L12, the layout
-of the committed settings, draws 66.69 mW on the workload against release
-1.1's 76.94 mW.
+Release 2.0 is commit 227d6c0, the low-power implementation of revision 1.1,
+level ``bfe_chip_lp``: the same function, registers and ID (0xBFE2), pins, pad
+order, die, macros and their places, and supply grid as release 1.1, laid out
+again from synthesis (Low-Power Implementation Runs). Its clock tree drives the
+leaves with buf_2 and buf_4, starts at root multiplexers in front of the clock
+pads, and leaves the idle spare flip-flops unclocked. Its layout is that of run
+L12, which draws 66.69 mW on the workload against release 1.1's 76.94 mW.
 
-Its whole sign-off, run S1, ended::
+L12's whole sign-off, run S1, ended::
 
     SIGNOFF PASS bfe_chip_lp: 31 passed; not applicable: rebuilt, levels, record
 
 and every own check passed but the clock tree check, which measures the tree
-against targets of its own. The pinout equals release 1.1's, and the views are
-in ``handoff/2.0/``.
+against targets of its own. The release run REL4, a clean checkout of commit
+227d6c0 with the release bars, rebuilt the layouts of releases 1.0, 1.1 and 2.0
+byte for byte and signed off all three. For release 2.0 it ended::
 
-A clean clone of commit deb57fb rebuilt L12 byte for byte and signed the level
-off with the release bars in run REL3, which ended::
+    SIGNOFF PASS bfe_chip_lp: 32 passed; not applicable: rebuilt, levels
 
-    SIGNOFF PASS bfe_chip_lp: 31 passed; not applicable: lock, rebuilt, levels
-
-It is not released: the release run of all three levels from a clean checkout
-has not been made. A software-visible difference from release 1.1 is none. For
-a later change, a spare flip-flop must also be joined to a leaf of the core
+The pinout equals release 1.1's, and the views of the release run are in
+``handoff/2.0/``. A software-visible difference from release 1.1 is none. For a
+later change, a spare flip-flop must also be joined to a leaf of the core
 clock's tree, since its clock pin is tied low.
 
-The known limits of releases 1.0 and 1.1 stand. The candidate adds these:
+The known limits of releases 1.0 and 1.1 stand. Release 2.0 adds these:
 
 * The core clock's insertion is 3.319 ns and its skew 0.481 ns at the slow
   corner, against targets of 3.0 and 0.25 ns.
 * The hold cells outside the descriptor port fell from 4,307 to 3,625, not to
   the half that was aimed at.
 * Setup at the slow corner is +0.320 ns, below release 1.1's +0.337 ns.
-

@@ -3,9 +3,9 @@
 .. Runs of the low-power implementation, release 2.0
 .. ============================================================================
 
-===========================================
-Low-Power Implementation Runs (L1 to L17)
-===========================================
+=================================================
+Low-Power Implementation Runs (L1 to L17, REL4)
+=================================================
 
 Level ``bfe_chip_lp`` lays out revision 1.1 again from synthesis, in the
 patched copy of the tree, with the settings of ``flow/lp_settings.mk`` over the
@@ -600,23 +600,71 @@ within 0.1 ns, so that a balance of some 150 groups would suffice, but it was
 not built. Neither attempt met the targets, and neither is taken into the
 level.
 
-8 Open
+8 Release Run REL4
+==================
+
+Release 2.0 is commit 227d6c0, whose settings give L12. The release run REL4
+cloned the repository at that commit into a new folder beside the project's
+own, linked its ``build/`` to an empty folder under ``/var/cache``, and ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+which builds and signs off release 1.0, then release 1.1 and then release 2.0,
+each followed by its own checks, with 12 sign-off jobs and 8 layout threads.
+It started at 2026-12-26 12:11:42 UTC. Runs L13 to L17 and a CI run of a later
+commit ran beside it, on 4 threads at most. Its steps took:
+
+=======================================  ==========  =========
+Step                                     End (UTC)   Duration
+=======================================  ==========  =========
+Release 1.0: synthesis to merged GDS     12:26:18    14.6 min
+Release 1.0: sign-off                    13:26:14    59.9 min
+Release 1.0: own checks                  13:34:54    8.6 min
+Release 1.1: patched copy to merged GDS  13:42:30    7.6 min
+Release 1.1: comparisons and faults      13:44:43    2.2 min
+Release 1.1: sign-off                    14:40:22    55.7 min
+Release 1.1: own checks                  14:51:20    10.8 min
+Release 2.0: patched copy to merged GDS  15:06:20    15.0 min
+Release 2.0: floorplan check and fault   15:07:05    0.8 min
+Release 2.0: sign-off                    16:01:00    53.9 min
+Release 2.0: own checks                  16:09:58    8.8 min
+=======================================  ==========  =========
+
+Each level therefore takes about 1 h 23 min (1.0), 1 h 16 min (1.1) and
+1 h 19 min (2.0) from a clean checkout, 3 h 58 min in all. The three sign-offs
+ended::
+
+    SIGNOFF PASS bfe_chip: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS bfe_chip_eco1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS bfe_chip_lp: 32 passed; not applicable: rebuilt, levels
+
+The lock check passed in each, since the clone stood beside the project's
+folder, and each record check found its 16 recorded figures equal, those of
+release 2.0 being S1's. The run rebuilt every layout byte for byte: release 1.0's final DEF,
+routed database and netlist equal those of REL2, release 1.1's change
+database, DEF and netlist those of REL2, and release 2.0's final DEF, routed
+database, netlist and tree-stage DEF those of L12 (``sha256sum``).
+
+The own checks of release 2.0 gave the results of section 4.2: every check
+passed, each fault failing as it must, except the clock tree check, which
+failed its insertion and skew targets with the figures of section 4.1. The
+run's make therefore ended with exit status 2 at 16:09:58 UTC. Then ``make
+handoff-lp LP_RUN=REL4-lp`` wrote the level's views in 43 s, with the pinout
+check and its fault on the GDS, and ``handoff/2.0/`` holds the text views and
+manifest of that run. They differ from L12's only in the run and commit that
+their headers name, and in the checksums of the files that hold them.
+
+
+9 Open
 ======
 
-The release run of all three levels from a clean checkout (``make signoff
-SIGNOFF_FLAGS=--release``) was not made, only REL3 of the level alone, so L12
-is a candidate and not release 2.0. From the runs of this record, the level alone takes about 15 minutes to
-build (flow 7 minutes, GDS merge 8), 1 h 42 min to sign off with ``--record``
-and 11 minutes of own checks, and REL3 took 81 minutes for all of it with the
-release bars and release 1.0's flow; releases 1.0 and 1.1 took 13.6 + 54 + 9.4 and
-12.3 + 61.5 + 10.3 minutes in REL2.
-
-Not met on any run: the core clock's insertion of at most 3.0 ns (3.319 ns on
-L12) and skew of at most 0.25 ns (0.481 and 0.363 ns), and half of release
-1.1's hold cells outside the descriptor port (3,625 against about 2,150).
-Setup at the slow corner is below release 1.1's +0.337 ns on L12; of the runs,
-only L10 reached it. Not done from the plan: a trunk on Metal4 and Metal5
-(tried in L4, L10 and L11 and dropped), clock gates placed or copied at the
-centre of their registers, and a divider lead other than 0.6 ns. The
-per-register power of the slower leaf edge was not measured apart from the
-other changes.
+Not met on any run are the core clock's insertion of at most 3.0 ns (3.319 ns
+in release 2.0) and skew of at most 0.25 ns (0.481 and 0.363 ns), and half of
+release 1.1's hold cells outside the descriptor port (3,625 against about
+2,150). Each was attempted in several ways (sections 2 and 7), and none met
+them. Setup at the slow corner is +0.320 ns, below release 1.1's +0.337 ns; of
+the runs, only L10 reached it. Not done from the plan are copies of
+the deepest clock gates made by the flow, a balance of the own top's groups on
+the routed extraction, and a divider lead other than 0.6 ns. The power of the
+slower leaf edge at the registers was not measured apart from the other
+changes.

@@ -54,6 +54,7 @@ L14   227d6c0 + changes   ECO        n/a       n/a       n/a        n/a       n/
 L15   227d6c0 + changes   ECO        +0.073    0.000     +0.086     0         0    64,748  not recorded  Low-Power Implementation Runs
 L16   227d6c0 + changes   ECO        +0.259    0.000     +0.085     0         0    64,748  not recorded  Low-Power Implementation Runs
 L17   227d6c0 + changes   ECO        +0.322    0.000     +0.090     0         0    64,748  not recorded  Low-Power Implementation Runs
+REL4  227d6c0             ECO        +0.320    0.000     +0.088     0         0    64,748  not recorded  Low-Power Implementation Runs
 ====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  =============================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -85,7 +86,7 @@ state of two registers from in front of their hold cells, E2 from their D pins
 (Engineering Change 1, section 2). REL2 is the release run of both levels: a
 clean checkout ran ``make signoff`` with the release bars, rebuilt REL's layout byte
 for byte and E2's change, and passed both sign-offs.
-L1 to L12 are the low-power level (the candidate for release 2.0), laid out
+L1 to L12 are the low-power level (release 2.0), laid out
 again from the patched RTL's synthesis with the level's settings. Runs built
 from working changes name the commit they started from; those changes were
 committed afterwards or dropped (Low-Power Implementation Runs, section 2).
@@ -100,4 +101,8 @@ into the level (Low-Power Implementation Runs, section 7). L13 built four trees
 with other options of the tree builder and was judged after the tree, L14 ran
 the tool's own tree repair on L12's routed database and kept nothing, L15's
 slacks are the flow's own after its ECO stage, and L16 and L17 went through the
-sign-off's timing checks.
+sign-off's timing checks. REL4 is the release run of all three levels: a
+clean checkout of commit 227d6c0 ran ``make signoff`` with the release bars,
+rebuilt the layouts of REL2 and L12 byte for byte, and passed all three
+sign-offs (Low-Power Implementation Runs, section 8). Its row gives release
+2.0's figures.

@@ -32,6 +32,8 @@ SRAM_ADVANCE      := 0.60
 SRAM_TAP_REACH    := 300
 DIVIDER_LEAD      := 0.60
 DIVIDER_TAP_CELLS :=
+CLOCK_GATE_SPAN   := 0
+CLOCK_GATE_GROUP_MIN := 16
 
 # ------------------------------------------------------------------------------
 # Test modes

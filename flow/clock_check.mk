@@ -8,6 +8,7 @@ CLOCK_CHECK_DIR      ?= $(BUILD)/checks/clock
 CLOCK_FAULT_DIR       = $(CLOCK_CHECK_DIR)/faults
 CLOCK_CORNERS        := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LATE_LEAF_CELLS      := 4
+CLOCK_TARGETS        :=
 
 .PHONY: check-clock-tree fault-clock-tree
 
@@ -42,7 +43,7 @@ clock_session  = start=$$(date +%s); rm -f $(3)/$(2).txt; \
 # $(call clock_sessions,DATABASE,FOLDER)
 clock_sessions = $(foreach corner,$(CLOCK_CORNERS),$(call clock_session,$(1),$(corner),$(2));)
 # $(call clock_judge,FOLDER)
-clock_judge    = python3 scripts/clock_check.py $(foreach corner,$(CLOCK_CORNERS),$(1)/$(corner).txt)
+clock_judge    = python3 scripts/clock_check.py $(foreach corner,$(CLOCK_CORNERS),$(1)/$(corner).txt) $(CLOCK_TARGETS)
 unexport clock_session clock_sessions clock_judge
 
 check-clock-tree fault-clock-tree: THREADS := 4

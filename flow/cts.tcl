@@ -160,6 +160,102 @@ foreach bterm [$block getBTerms] {
     puts "cts: $port at [format {%.0f %.0f} $x $y]: [lmap inst $cells {$inst getName}]"
 }
 
+# ------------------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------------------
+# A gate whose registers lie far apart has a deep tree below it, which sets
+# the insertion. A level may copy such a gate by location: its registers are
+# split in halves across the longer side of their box until each group spans
+# at most CLOCK_GATE_SPAN um (half perimeter), and each group gets a copy of
+# the gate beside it, on the same clock, enable and test enable.
+proc sink_span {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc split_sinks {iterms span least} {
+    lassign [sink_span $iterms] width height
+    if {$width + $height <= $span || [llength $iterms] < 2 * $least} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index 0 [lmap iterm $iterms {
+        list [lindex [[$iterm getInst] getLocation] $axis] $iterm
+    }]]
+    set half [expr {[llength $sorted] / 2}]
+    set low  [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set high [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+    return [concat [split_sinks $low $span $least] [split_sinks $high $span $least]]
+}
+
+set gate_copies 0
+set gates_split 0
+if {$::env(CLOCK_GATE_SPAN) > 0} {
+    set span [dbu $::env(CLOCK_GATE_SPAN)]
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL) || [string match spare_* [$gate getName]]} {
+            continue
+        }
+        set out [[$gate findITerm GCLK] getNet]
+        if {$out eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        set groups [split_sinks $sinks $span $::env(CLOCK_GATE_GROUP_MIN)]
+        if {[llength $groups] < 2} {
+            continue
+        }
+        incr gates_split
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            incr index
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$out getName]_copy$index"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $copy setPlacementStatus PLACED
+            incr gate_copies
+        }
+        # The first group keeps the gate, moved to its middle.
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [lindex $groups 0] {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $gate setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+        puts "cts: [$gate getName] with [llength $sinks] sinks split in [llength $groups] groups"
+    }
+}
+puts "cts: $gates_split clock gates split, $gate_copies copies"
+
 # A level may put the root multiplexers in front of their clock pads, so that
 # each tree starts at its pad and no wire runs from the pad to a root that
 # placement left among the sinks.

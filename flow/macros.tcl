@@ -124,10 +124,16 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     }
     set y [expr {$base_y + $level * $pair_step}]
     set lower [lindex $strips [expr {2 * $pair}] 1]
+    set upper_y [snap_y [expr {$y + $strip_h + $channel}]]
+    # A strip without a partner may take the upper place, its pins facing the free channel below.
+    if {2 * $pair + 1 == [llength $strips] && $::env(LONE_STRIP) eq "upper"} {
+        lappend placements [list $lower $x $upper_y R0]
+        continue
+    }
     lappend placements [list $lower $x $y MX]
     if {2 * $pair + 1 < [llength $strips]} {
         set upper [lindex $strips [expr {2 * $pair + 1}] 1]
-        lappend placements [list $upper $x [snap_y [expr {$y + $strip_h + $channel}]] R0]
+        lappend placements [list $upper $x $upper_y R0]
     }
 }
 

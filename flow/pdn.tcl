@@ -216,6 +216,8 @@ foreach inst [$block getInsts] {
         set far [lindex $ring_box(VSS,$side) [expr {$side eq "north" ? 1 : 3}]]
         set bus [expr {$outer + $sign * [dbu 165.0]}]
         set centre [stripe_near VSS $cx $far $bus [dbu 25.0]]
+        # The strap leaves the pad between its neighbours, so it stays inside the pad.
+        set centre [expr {max([$box xMin] + $strap_half + $clear, min([$box xMax] - $strap_half - $clear, $centre))}]
         set x1 [expr {$centre - $strap_half}]
         set x2 [expr {$centre + $strap_half}]
         odb::dbSBox_create $swire $top1 $x1 [expr {min($far, $bus)}] $x2 [expr {max($far, $bus)}] STRIPE

@@ -69,6 +69,7 @@ PIXEL_BAND        := 60
 SOUTH_BAND        := 140
 EAST_MARGIN       := 20
 LABELER_GAP       := 20
+LONE_STRIP        := lower
 
 # ------------------------------------------------------------------------------
 # Power grid

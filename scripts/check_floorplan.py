@@ -442,9 +442,11 @@ def check_pads(design, masters):
                 miss(f"pads: {counts[edge][supply]} {supply} pads on the {edge} edge, not {count}")
 
 
-def check_macros(design, masters, core):
+def check_macros(design, masters, core, count=None, lone_strip=None):
     placed = [(component, box_of(component, masters)) for component in design.components.values()
               if masters.get(component.master) and masters[component.master].kind.startswith("BLOCK")]
+    if count is not None and len(placed) != count:
+        miss(f"macros: {len(placed)} macros placed, not {count}")
     facing = {}
     for component, box in placed:
         side = pin_side(masters[component.master])
@@ -483,6 +485,8 @@ def check_macros(design, masters, core):
     alone += [f"{other.name} faces south" for other, _ in upper if other.name not in taken]
     for below, above, gap in pairs:
         note(f"strip pair {below} / {above}, channel {gap:.2f} um")
+    if lone_strip:
+        check_lone_strip(strips, facing, taken | {name for name, _, _ in pairs}, placed, lone_strip)
     # An odd strip count (EXT_DIRS = 10) leaves one strip without a partner.
     if len(pairs) != len(strips) // 2 or len(alone) > len(strips) % 2:
         for words in alone:
@@ -501,6 +505,30 @@ def check_macros(design, masters, core):
         if front[0] < core[0] or front[1] < core[1] or front[2] > core[2] or front[3] > core[3] \
                 or any(overlaps(front, other) for peer, other in placed if peer is not component):
             miss(f"macros: {component.name} has under {PIN_CLEARANCE:g} um free in front of its pins ({side})")
+
+
+# The strip without a partner stands at the top of its column with its pins
+# facing down ("upper"), or at the bottom facing up ("lower"), and keeps the
+# channel in front of its pins free.
+def check_lone_strip(strips, facing, paired, placed, place):
+    alone = [(component, box) for component, box in strips if component.name not in paired]
+    if len(alone) != 1:
+        miss(f"macros: {len(alone)} strips without a partner, not one")
+        return
+    component, box = alone[0]
+    wanted = "south" if place == "upper" else "north"
+    if facing.get(component.name) != wanted:
+        miss(f"macros: the lone strip {component.name} has its pins to the {facing.get(component.name)}, not {wanted}")
+    column = [other for _, other in strips if other is not box and min(box[2], other[2]) - max(box[0], other[0]) > 0]
+    if place == "upper" and any(other[1] >= box[3] for other in column):
+        miss(f"macros: the lone strip {component.name} is not the top of its column")
+    if place == "lower" and any(other[3] <= box[1] for other in column):
+        miss(f"macros: the lone strip {component.name} is not the bottom of its column")
+    front = (box[0], box[1] - PIN_CLEARANCE, box[2], box[1]) if wanted == "south" \
+        else (box[0], box[3], box[2], box[3] + PIN_CLEARANCE)
+    if any(overlaps(front, other) for peer, other in placed if peer is not component):
+        miss(f"macros: the lone strip {component.name} has under {PIN_CLEARANCE:g} um free in front of its pins")
+    note(f"lone strip {component.name}, pins to the {facing.get(component.name)}")
 
 
 def check_release(design, masters, release_file):
@@ -655,6 +683,9 @@ def main():
     parser.add_argument("--settings", default="flow/settings.mk", help="flow settings (make syntax)")
     parser.add_argument("--limits", default="signoff/bfe_chip.limits.toml", help="the specification's limits")
     parser.add_argument("--release", help="released DEF whose macro places and orientations must be kept")
+    parser.add_argument("--macros", type=int, help="number of macros the floorplan holds")
+    parser.add_argument("--lone-strip", choices=("upper", "lower"),
+                        help="place of the strip without a partner in its column")
     arguments = parser.parse_args()
 
     lefs = [setting("TECH_LEF", arguments.settings)] + setting("CELL_LEFS", arguments.settings).split()
@@ -672,7 +703,7 @@ def main():
     check_utilization(design, masters, core, keepout, float(setting("CORE_UTILIZATION", arguments.settings)))
     check_keepout(design, masters, core, keepout, routing_layers)
     check_pads(design, masters)
-    check_macros(design, masters, core)
+    check_macros(design, masters, core, arguments.macros, arguments.lone_strip)
     if arguments.release:
         check_release(design, masters, arguments.release)
     check_layers(design, setting("SIGNAL_LAYERS", arguments.settings), setting("ROUTE_ADJUST", arguments.settings),

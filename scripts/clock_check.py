@@ -170,7 +170,7 @@ def print_tables(corners):
 # ------------------------------------------------------------------------------
 # Judgement
 # ------------------------------------------------------------------------------
-def judge(corners, failures):
+def judge(corners, failures, targets):
     results = []
 
     def result(check, corner, text, passed):
@@ -201,8 +201,9 @@ def judge(corners, failures):
             continue
         name, found = by_role[role]
         record = found["clock"][CORE_CLOCK]
-        result("insertion", name, f"{CORE_CLOCK} most {record['most']:.3f} ns, limit {INSERTION_LIMIT:.3f} ns, "
-               f"at {record['latest']}", record["most"] <= INSERTION_LIMIT)
+        result("insertion", name, f"{CORE_CLOCK} most {record['most']:.3f} ns, limit {targets.insertion:.3f} ns"
+               f"{goal_text(record['most'], targets.insertion_goal)}, at {record['latest']}",
+               record["most"] <= targets.insertion)
     for role in SKEW_CORNERS:
         if role not in by_role:
             result("skew", role, "not measured", False)
@@ -210,8 +211,10 @@ def judge(corners, failures):
         name, found = by_role[role]
         record = found["clock"][CORE_CLOCK]
         skew = record["most"] - record["least"]
-        result("skew", name, f"{skew:.3f} ns, limit {SKEW_LIMIT:.3f} ns, from {record['earliest']} "
-               f"{record['least']:.3f} to {record['latest']} {record['most']:.3f}", skew <= SKEW_LIMIT)
+        limit = targets.skew[role]
+        result("skew", name, f"{skew:.3f} ns, limit {limit:.3f} ns{goal_text(skew, targets.skew_goal)}, from "
+               f"{record['earliest']} {record['least']:.3f} to {record['latest']} {record['most']:.3f}",
+               skew <= limit)
     for role in SLEW_CORNERS:
         if role not in by_role:
             result("slew", role, "not measured", False)
@@ -243,10 +246,24 @@ def judge(corners, failures):
     return failed
 
 
+# A level whose targets differ from these still reports against the goals it
+# was given, without judging them.
+def goal_text(value, goal):
+    if goal is None:
+        return ""
+    return f" (goal {goal:.3f} ns, {'met' if value <= goal else 'missed'})"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judges the clock tree figures of each corner.")
     parser.add_argument("outputs", nargs="+", help="one output of flow/clock_check.tcl a corner, named CORNER.txt")
+    parser.add_argument("--insertion", type=float, default=INSERTION_LIMIT, help="core clock insertion limit (ns)")
+    parser.add_argument("--skew-slow", type=float, default=SKEW_LIMIT, help="core clock skew limit at slow (ns)")
+    parser.add_argument("--skew-fast", type=float, default=SKEW_LIMIT, help="core clock skew limit at fast (ns)")
+    parser.add_argument("--insertion-goal", type=float, help="insertion goal reported beside the limit (ns)")
+    parser.add_argument("--skew-goal", type=float, help="skew goal reported beside the limits (ns)")
     args = parser.parse_args()
+    args.skew = {"slow": args.skew_slow, "fast": args.skew_fast}
 
     corners = {}
     failures = []
@@ -276,7 +293,7 @@ def main():
         print(f"on the parasitics of {os.path.dirname(first['parasitics'])}")
         print()
         print_tables(corners)
-    return 1 if judge(corners, failures) else 0
+    return 1 if judge(corners, failures, args) else 0
 
 
 if __name__ == "__main__":

@@ -1,0 +1,28 @@
+# ==============================================================================
+# ext10_settings.mk : ten-direction derivative settings
+# ==============================================================================
+
+include flow/lp_settings.mk
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Outline at 53% from the first routed run, derived in the specification
+CORE_SIZE         := 2600
+DIE_SIZE          := 3342
+
+# ------------------------------------------------------------------------------
+# Macro placement
+# ------------------------------------------------------------------------------
+LONE_STRIP        := upper
+# Rows of strips leave north-south wires only the spine and the east margin,
+# and eleven slices with twenty extents overflow release 2.0's 120 and 20 um.
+SPINE_WIDTH       := 180
+EAST_MARGIN       := 60
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# Gates whose registers spread over more than 800 um (half perimeter) are
+# copied by location before the trees are built.
+CLOCK_GATE_SPAN   := 800

@@ -172,6 +172,10 @@ ci:
 	@$(call CI_RECORD,early_eco1,$(MAKE) --no-print-directory ci-early-eco1)
 	@$(call CI_RECORD,early_lp,$(MAKE) --no-print-directory ci-early-lp)
 	@$(call CI_RECORD,floorplan_lp,$(MAKE) --no-print-directory ci-floorplan-lp)
+	@$(call CI_RECORD,vectors_ext10,$(MAKE) --no-print-directory ci-vectors-ext10)
+	@$(call CI_RECORD,signoff_ext10,$(MAKE) --no-print-directory ci-signoff-ext10)
+	@$(call CI_RECORD,early_ext10,$(MAKE) --no-print-directory ci-early-ext10)
+	@$(call CI_RECORD,floorplan_ext10,$(MAKE) --no-print-directory ci-floorplan-ext10)
 	@passed=$$(grep -c " PASS$$" $(CI_DIR)/results); failed=$$(grep -c " FAIL$$" $(CI_DIR)/results); \
 	grep " FAIL$$" $(CI_DIR)/results | while read name verdict; do echo "--- $$name"; tail -15 $(CI_DIR)/$$name.log; done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -236,7 +240,7 @@ ifneq ($(FLOW_SETTINGS),)
 include $(FLOW_SETTINGS)
 endif
 
-.PHONY: signoff own-checks
+.PHONY: own-checks
 SIGNOFF_DIR := build/signoff_run
 SIGNOFF_JOBS ?= 12
 # A working run writes its figures to the record (runs/signoff.csv). A release
@@ -251,16 +255,84 @@ include tests/proofs/proofs.mk
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/lp.mk
+include flow/ext10.mk
 
-# The whole sign-off on the merged GDS, then the project's own checks of the
-# routed design, each of which must also fail on its bad input. Engineering
-# change 1 follows on the release's database, and the low-power level on its
-# own layout, each with its own sign-off and checks.
-signoff: gds
+# ------------------------------------------------------------------------------
+# Sign-off of every level
+# ------------------------------------------------------------------------------
+# Each level is a make of its own, so that a level that fails, or has no
+# target yet, is recorded and the next one still runs. The levels run one after
+# another, because the later ones build on release 1.0's folder and every make
+# rewrites its content stamps.
+SIGNOFF_LEVELS    ?= 1.0 eco1 lp ext10
+SIGNOFF_LEVEL_DIR ?= build/signoff_levels
+RELEASE_1.0       := 1.0
+RELEASE_eco1      := 1.1
+RELEASE_lp        := 2.0
+RELEASE_ext10     := 3.0
+
+# $(call signoff_level,LEVEL)
+signoff_level = echo "signoff-$(1): release $(RELEASE_$(1)), log in $(SIGNOFF_LEVEL_DIR)/$(1).log"; \
+    start=$$(date +%s); \
+    { $(MAKE) --no-print-directory signoff-$(1); echo $$? > $(SIGNOFF_LEVEL_DIR)/$(1).status; } 2>&1 \
+        | tee $(SIGNOFF_LEVEL_DIR)/$(1).log; \
+    echo "signoff-$(1): exit $$(cat $(SIGNOFF_LEVEL_DIR)/$(1).status) after $$(( ($$(date +%s) - start) / 60 )) min"
+
+# The verdict is the last line of the level's sign-off. The own checks that
+# failed are the targets that make reports failed after that line, less the
+# targets that only call them. A level passes only with exit 0 and a verdict
+# other than FAIL or ERROR.
+# $(call failed_targets,LOG,START)
+failed_targets = sed -n '/$(2)/,$$p' $(1) 2>/dev/null \
+    | sed -n 's/^make.*: \*\*\* \[\(.*: \)*\([^]]*\)\] Error [0-9]*$$/\2/p' \
+    | grep -v -E '^(own-checks|signoff)' | sort -u | paste -s -d ' ' -
+# $(call level_summary,LEVEL)
+level_summary = log=$(SIGNOFF_LEVEL_DIR)/$(1).log; result=FAIL; own="not run"; \
+    status=$$(cat $(SIGNOFF_LEVEL_DIR)/$(1).status 2>/dev/null || echo none); \
+    verdict=$$(grep -E '^SIGNOFF [A-Z]+[ :]' $$log 2>/dev/null | tail -1); \
+    if [ ! -f $$log ]; then verdict="none, the level did not run"; \
+    elif grep -q -E "(No rule to make target|Nothing to be done for) .signoff-$(1)." $$log; then \
+        verdict="none, make has no recipe for signoff-$(1)"; \
+    elif [ -z "$$verdict" ]; then \
+        stops=$$($(call failed_targets,$$log,^)); \
+        verdict="none, the level stopped before its sign-off$${stops:+ at $$stops} (exit $$status)"; \
+    elif echo "$$verdict" | grep -q -E '^SIGNOFF (FAIL|ERROR)[ :]'; then :; \
+    elif [ "$$status" = 0 ]; then own=pass; result=pass; \
+    else \
+        misses=$$($(call failed_targets,$$log,^SIGNOFF [A-Z]*[ :])); \
+        own="fail: $${misses:-none named, see the log} (exit $$status)"; \
+    fi; \
+    printf '%-36s %s\n' "release $(RELEASE_$(1)), signoff-$(1)" $$result; \
+    printf '    %-12s %s\n' sign-off "$$verdict" "own checks" "$$own"; \
+    test $$result = pass
+
+unexport signoff_level failed_targets level_summary
+
+.PHONY: signoff signoff-1.0 signoff-summary
+
+# The + on these recipes runs them under make -n as well, so that a dry run
+# goes down into every level and shows the table of its own logs.
+signoff:
+	+@mkdir -p $(SIGNOFF_LEVEL_DIR); \
+	$(foreach level,$(SIGNOFF_LEVELS),rm -f $(SIGNOFF_LEVEL_DIR)/$(level).log $(SIGNOFF_LEVEL_DIR)/$(level).status;) \
+	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_level,$(level));)
+	@$(MAKE) --no-print-directory signoff-summary
+
+# Prints the table again from the logs of the last run.
+signoff-summary:
+	+@mkdir -p $(SIGNOFF_LEVEL_DIR); failed=; \
+	{ echo "Sign-off by level, logs in $(SIGNOFF_LEVEL_DIR)"; \
+	  $(foreach level,$(SIGNOFF_LEVELS),{ $(call level_summary,$(level)); } || failed="$$failed $(level)";) \
+	  if [ -n "$$failed" ]; then echo "signoff: $$(echo $$failed | wc -w) of $(words $(SIGNOFF_LEVELS)) levels failed ($${failed# })"; \
+	  else echo "signoff: all $(words $(SIGNOFF_LEVELS)) levels passed"; fi; \
+	} > $(SIGNOFF_LEVEL_DIR)/summary.txt; \
+	cat $(SIGNOFF_LEVEL_DIR)/summary.txt; test -z "$$failed"
+
+# Release 1.0: the whole sign-off on the merged GDS, then the project's own
+# checks of the routed design, each of which must also fail on its bad input.
+signoff-1.0: gds
 	signoff run signoff/bfe_chip.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory signoff-eco1
-	$(MAKE) --no-print-directory signoff-lp
 
 # Every check runs, and the target fails if any of them did.
 own-checks:

@@ -95,7 +95,14 @@ unlisted addresses return 0.
 The chip has two revisions, 1.0 and 1.1, which software tells apart by ID.
 Revision 1.1 adds the frame-end flag FRAME_DONE to STATUS and its enable bit to
 IRQ_MASK. Where the revisions differ, the tables give the value of 1.1 with that
-of 1.0 beside it. The registers are listed in the following table.
+of 1.0 beside it.
+
+The chip is built with EXT_DIRS = 6. The derivative ``bfe_chip_ext10`` is
+revision 1.1 built with EXT_DIRS = 10, whose eleventh record strip is one more
+macro for the BIST. Its registers are those of revision 1.1, except that
+EXT_DIRS reads 10 and BIST_FAIL and BIST_SEL number 14 macros. Where the sizes
+differ, the tables give the value at EXT_DIRS = 6 with that at 10 beside it,
+marked "at 10". The registers are listed in the following table.
 
 =======  ============  ======  ====================  ==========================================
 Address  Name          Access  Reset                 Content
@@ -108,8 +115,9 @@ Address  Name          Access  Reset                 Content
 0x05     LINE_CYCLES   R/W     0x0000                Largest line cycle count; any write clears
 0x06     FRAME_COUNT   R       0x0000                Frames completed since reset (wraps)
 0x07     BLOB_COUNT    R       0x0000                Descriptors passed to the port (wraps)
-0x08     BIST_FAIL     R       0x0000                [12:0] fail flag per macro, from the last test
-0x09     EXT_DIRS      R       6                     Number of extent directions
+0x08     BIST_FAIL     R       0x0000                [12:0] (at 10: [13:0]) fail flag per macro,
+                                                     from the last test; bit n is macro n below
+0x09     EXT_DIRS      R       6 (at 10: 10)         Number of extent directions
 =======  ============  ======  ====================  ==========================================
 
 CTRL bits are given in the following table.
@@ -121,9 +129,22 @@ Bit    Name          Function
 1      PIX_RST       1 holds the pixel front end in reset
 2      BIST_START    Writing 1 starts BIST (reads 0)
 3      BIST_INJECT   1 inverts the expected BIST data of macro BIST_SEL
-7:4    BIST_SEL      Macro for BIST_INJECT: 0-9 record strips, 10-11 row
-                     buffers, 12 parent table (13 to 15 select none)
+7:4    BIST_SEL      Macro n for BIST_INJECT, numbered as in the table below
 =====  ============  ==========================================================
+
+BIST_SEL and BIST_FAIL number the macros as the following table gives. The
+labeler's three macros follow the last record strip and move up by one at
+EXT_DIRS = 10.
+
+==========================================  ============  =============
+Macro                                       EXT_DIRS = 6  EXT_DIRS = 10
+==========================================  ============  =============
+Record strips ``u_core.u_bank.g_strip``     0 to 9        0 to 10
+Row buffer ``u_core.u_labeler.u_row0``      10            11
+Row buffer ``u_core.u_labeler.u_row1``      11            12
+Parent table ``u_core.u_labeler.u_parent``  12            13
+None (BIST_SEL only)                        13 to 15      14 and 15
+==========================================  ============  =============
 
 STATUS bits are given in the following table. Bits 0 to 7 (1.0: bits 0 to 6) are
 sticky and are cleared by writing 1. Bits 8 and 9 show live state and ignore

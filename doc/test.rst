@@ -310,18 +310,19 @@ Step  Action
 8     Write CTRL = 0x0000 to release both resets.
 ====  =========================================================================
 
-BIST_FAIL holds one flag per macro, as the following table gives. Setting
-BIST_INJECT with BIST_SEL inverts the expected data of one macro, so the fail
-path can be tested from the pins.
+BIST_FAIL holds one flag per macro, as the following table gives for the chip
+and for the derivative at EXT_DIRS = 10, whose eleventh strip moves the
+labeler's macros up by one. Setting BIST_INJECT with BIST_SEL inverts the
+expected data of one macro, so the fail path can be tested from the pins.
 
-=====  ===================================================
-Bit    Macro
-=====  ===================================================
-0-9    Record strips, ``u_core.u_bank.g_strip[i]``
-10     Row buffer ``u_core.u_labeler.u_row0``
-11     Row buffer ``u_core.u_labeler.u_row1``
-12     Parent table ``u_core.u_labeler.u_parent``
-=====  ===================================================
+==========================================  ============  =============
+Macro                                       EXT_DIRS = 6  EXT_DIRS = 10
+==========================================  ============  =============
+Record strips ``u_core.u_bank.g_strip[i]``  0 to 9        0 to 10
+Row buffer ``u_core.u_labeler.u_row0``      10            11
+Row buffer ``u_core.u_labeler.u_row1``      11            12
+Parent table ``u_core.u_labeler.u_parent``  12            13
+==========================================  ============  =============
 
 3.2 Gate-level Runs
 -------------------
@@ -387,3 +388,87 @@ Target                      Result
 ``check-bist-gate``         BIST over SPI on the routed netlist
 ``fault-bist-gate``         The BIST check failing on a stuck SRAM output bit
 ==========================  ==================================================
+
+6 Testbench at EXT_DIRS = 10
+============================
+
+6.1 Set-up
+----------
+
+The derivative ``bfe_chip_ext10`` is revision 1.1 built with EXT_DIRS = 10
+(Interface Specification, section 3). It is tested by the chip testbench of
+revision 1.1, built with the define ``BFE_EXT_DIRS=10``, which the design file
+of the derivative's patched tree (``make ext10-tree``) names. The define sets
+the record strips, the macro numbers of BIST_SEL and BIST_FAIL, and the folder
+of the vectors in ``tb/bfe_tb_pkg.sv``. Without it the testbench builds for
+EXT_DIRS = 6 as before, and its runs at 6 print the same lines as before.
+
+The vectors at 10 are in ``tb/vectors_ext10``, written from the reference model
+at ten directions by ``python3 tb/gen_vectors.py --ext-dirs 10 --out
+tb/vectors_ext10``. The first line of each file names the command, and
+``make ci-vectors-ext10`` checks that the committed files are the ones the model
+gives. Their pixel files equal those of ``tb/vectors`` but for the first line,
+and one case, ``tb_directions``, is added. The generator takes EXT_DIRS = 6 and
+10 only.
+
+Every run that the design file names runs at 10, with the following
+expectations of its own.
+
+* EXT_DIRS reads 10, and ID reads 0xBFE2.
+* The shape run also plays ``tb_directions``, 30 bars three pixels wide, one at
+  each direction and two at 0.4 of a step on either side of it. The other cases
+  give no blob with box direction 4 or 8 at 10.
+* The BIST run injects a fault into a random strip of 0 to 9, into strip 10
+  (macro 10), row buffer ``u_row0`` (11) and the parent table (13), and selects
+  macro 14, which must leave BIST_FAIL clear. Each injected macro must give
+  BIST_FAILED and its own flag alone. The test takes about 5,147 core cycles
+  at both sizes, because the March C- steps through the addresses of all
+  macros at once.
+
+The gate-level BIST check (``scripts/bist_gate.py``) takes the macros and their
+BIST_FAIL bits from the netlist. It counts the record strips, which may have
+more than one digit, and puts the labeler's three macros on the bits above them.
+``fault-bist-gate`` holds an output bit of macro ``BIST_FAULT_MACRO`` at 0, which
+may be any macro that the netlist holds.
+
+6.2 Results
+-----------
+
+The following table gives the runs on the derivative's RTL, from a patched tree
+made by ``make ext10-tree BUILD=FOLDER`` and the command
+``signoff run signoff/bfe_chip_ext10.toml --only CHECK -D build=FOLDER`` (mutants
+with ``-j 4``).
+
+==============  ============================================================
+Check           Result
+==============  ============================================================
+bench           12 of 12 runs pass; bench_line_cycles 1,833 (limit 2,012)
+coverage        99.23% of lines (2,327 of 2,345), 98.82% of branches (1,003
+                of 1,015)
+mutants         27 of 30 caught over all modules (bar 26), 18 of 20 in
+                control logic (bar 14)
+==============  ============================================================
+
+The five survivors are the five of the chip at 6, none of which changes an
+output (Mutant Check: Survivors, section 3). The draw put one mutant into strip
+10, its clock gate's enable stuck at 0, which the bench caught. A planted fault
+that gives box direction 4 the extents of direction 0 failed the shape run
+alone, in ``tb_directions``.
+
+No routed netlist of the derivative existed for these runs, so the gate-level
+BIST ran on its synthesized netlist, which holds the same 14 macros, with
+``make check-bist-gate NETLIST_ROUTED=FOLDER/ext10/flow/synth/bfe_chip.v`` and
+``make fault-bist-gate`` with ``BIST_FAULT_MACRO`` at 10 and at 13, in the
+patched tree. The following table gives the runs.
+
+==================================  =======  =========  ==========
+Run                                 STATUS   BIST_FAIL  irq after
+==================================  =======  =========  ==========
+No fault                            0x0020   0x0000     44.75 us
+A_DOUT[5] of strip 10 held at 0     0x0060   0x0400     44.75 us
+A_DOUT[5] of the parent table at 0  0x0060   0x2000     44.75 us
+==================================  =======  =========  ==========
+
+On release 1.0's routed netlist the script finds 13 macros and gives the
+results of section 3.2. On release 2.0's it passes, and reports a stuck output
+bit of the parent table as macro 12 (BIST_FAIL 0x1000).

@@ -15,9 +15,11 @@ from scan_shift import Netlist, NetlistError, model_files  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 BENCH_FILES = [ROOT / "tb" / "bfe_tb_pkg.sv", ROOT / "tb" / "bfe_spi_master.sv", ROOT / "tb" / "bist_gate_tb.sv"]
 
-# BIST_FAIL bit of each macro, as BIST_SEL numbers them
+# BIST_FAIL bit of each macro of a chip with MACROS macros, as BIST_SEL
+# numbers them. Strip i takes bit i, and the labeler's three macros take the
+# top bits, which move up with every strip beyond ten.
 MACRO_BITS = [
-    (re.compile(r"u_core\.u_bank\.g_strip\[(\d)\]\.u_strip\.u_rec\.u_macro$"), None),
+    (re.compile(r"u_core\.u_bank\.g_strip\[(\d+)\]\.u_strip\.u_rec\.u_macro$"), None),
     (re.compile(r"u_core\.u_labeler\.u_row0\.u_macro$"), 10),
     (re.compile(r"u_core\.u_labeler\.u_row1\.u_macro$"), 11),
     (re.compile(r"u_core\.u_labeler\.u_parent\.u_macro$"), 12),
@@ -31,20 +33,29 @@ BIST_BUSY = 0x200
 
 
 def macro_bits(netlist):
-    bits = {}
+    strips = {}
+    labeler = {}
     for name, (cell, _) in netlist.cells.items():
         if not cell.startswith("RM_IHPSG13_"):
             continue
         for pattern, bit in MACRO_BITS:
             match = pattern.match(name)
             if match:
-                bits[bit if bit is not None else int(match.group(1))] = name
+                group, key = (strips, int(match.group(1))) if bit is None else (labeler, bit)
+                if key in group:
+                    raise NetlistError(f"macros {group[key]} and {name} take one BIST_FAIL bit")
+                group[key] = name
                 break
         else:
             raise NetlistError(f"macro {name} has no BIST_FAIL bit")
-    if sorted(bits) != list(range(MACROS)):
-        raise NetlistError(f"{len(bits)} macros found, {MACROS} expected")
-    return bits
+    if sorted(strips) != list(range(len(strips))) or len(labeler) != len(MACRO_BITS) - 1:
+        raise NetlistError(f"strips {sorted(strips)} and labeler macros {sorted(labeler.values())} found, "
+                           f"not strips from 0 without a gap and {len(MACRO_BITS) - 1} labeler macros")
+
+    total = len(strips) + len(labeler)
+    bits = dict(strips)
+    bits.update({bit - MACROS + total: name for bit, name in labeler.items()})
+    return bits, len(strips)
 
 
 def prepare(arguments):
@@ -53,9 +64,12 @@ def prepare(arguments):
     for stale in ("bist.out", "bist.json", "files.f", "bist_fault.svh"):
         (out / stale).unlink(missing_ok=True)
     netlist = Netlist(arguments.netlist)
-    bits = macro_bits(netlist)
+    bits, strips = macro_bits(netlist)
+    print(f"bist gate: {len(bits)} macros, {strips} of them record strips")
     fault = []
     if arguments.fault_macro is not None:
+        if arguments.fault_macro not in bits:
+            raise NetlistError(f"no macro {arguments.fault_macro} to hold at fault, the netlist has {len(bits)}")
         name = bits[arguments.fault_macro]
         fault = ["initial", f"  force u_chip.\\{name} .A_DOUT[{arguments.fault_bit}] = 1'b0;"]
         print(f"bist gate: A_DOUT[{arguments.fault_bit}] of {name} (macro {arguments.fault_macro}) held at 0")
@@ -96,7 +110,9 @@ def check(arguments):
     if status & BIST_BUSY:
         failures.append("BIST_BUSY still set")
     if flags:
-        names = ", ".join(f"macro {bit} ({setup['macros'][str(bit)]})" for bit in range(MACROS) if flags >> bit & 1)
+        macros = setup["macros"]
+        names = ", ".join(f"macro {bit} ({macros.get(str(bit), 'none in the netlist')})"
+                          for bit in range(flags.bit_length()) if flags >> bit & 1)
         failures.append(f"BIST_FAIL 0x{flags:04x}: {names}")
     if bool(status & BIST_FAILED) != bool(flags):
         failures.append(f"STATUS 0x{status:04x} and BIST_FAIL 0x{flags:04x} disagree")
@@ -116,7 +132,7 @@ def main():
     first.add_argument("--netlist", required=True)
     first.add_argument("--out", required=True)
     first.add_argument("--pdk-root", default="/opt/pdk")
-    first.add_argument("--fault-macro", type=int, choices=range(MACROS))
+    first.add_argument("--fault-macro", type=int)
     first.add_argument("--fault-bit", type=int, default=0)
     second = steps.add_parser("check")
     second.add_argument("--out", required=True)

@@ -48,6 +48,11 @@ CTS_TOOL_ARGS := -max_skew 0.15
 # take these.
 CTS_TOOL_ARGS_LOW_POWER := -max_skew 0.15 -max_slew 0.20
 
+# The setup repair ends by sizing every cell, and splitting the loads of weakly
+# driven nets, on paths that met as well as on those that failed. This keeps
+# that last step to the cells of failing paths (RSZ-9969).
+ROUTE_SETUP_TOOL_ARGS_FEW_CELLS := -few_cells
+
 # The kit's cell models run with their zero-delay specify blocks off, and the
 # memories take their functional model. Registers start unknown.
 SIM_THREADS  ?= 2

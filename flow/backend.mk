@@ -63,6 +63,7 @@ GRT_ADJUST        := Metal1 0.30 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
 ANTENNA_DIODE     := sg13g2_antennanp
 ANTENNA_MARGIN    := 10
 ROUTE_END_ITER    := 64
+ROUTE_SETUP_ARGS  :=
 ECO_SLEW_MARGIN   := 10
 ECO_CAP_MARGIN    := 10
 RC_RULES          := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

@@ -63,7 +63,8 @@ ext10-gds: ext10-tree
 # Floorplan
 # ------------------------------------------------------------------------------
 # Fourteen macros, strip 10 alone at the top of the east column with its pins
-# facing down, and the check must fail on a copy with a cell in the keep-out.
+# facing down. The check must fail on a copy with a cell in the keep-out and
+# on one with strip 10 turned.
 EXT10_FAULTS    := $(EXT10_DIR)/faults
 EXT10_PLAN_ARGS := --limits signoff/bfe_chip_ext10.limits.toml --macros 14 --lone-strip upper
 
@@ -105,8 +106,17 @@ signoff-ext10: ext10-gds check-floorplan-ext10 fault-floorplan-ext10
 	signoff run signoff/bfe_chip_ext10.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(EXT10_SIGNOFF)
 	$(MAKE) --no-print-directory own-checks-ext10
 
+# The gate-level BIST also takes a fault into strip 10 and into the parent
+# table, the macros that move in the register map at 10. Every check runs,
+# and the target fails if any of them did.
 own-checks-ext10: ext10-tree
-	$(EXT10_CHECKS) own-checks check-clock-tree fault-clock-tree
+	@status=0; \
+	$(EXT10_CHECKS) own-checks check-clock-tree fault-clock-tree || status=1; \
+	for macro in 10 13; do \
+	    $(EXT10_CHECKS) fault-bist-gate BIST_FAULT_MACRO=$$macro \
+	        BIST_FAULT_DIR=$(abspath $(EXT10_FLOW))/checks/fault_bist_gate_$$macro || status=1; \
+	done; \
+	exit $$status
 
 # Writes the level's [power] sources from its routed DEF.
 supply-points-ext10:

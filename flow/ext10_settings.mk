@@ -26,3 +26,11 @@ EAST_MARGIN       := 60
 # Gates whose registers spread over more than 800 um (half perimeter) are
 # copied by location before the trees are built.
 CLOCK_GATE_SPAN   := 800
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# The setup repair on the global routes ends by sizing every cell and
+# splitting the loads of weakly driven nets, which no limit asks for; in
+# release 2.0 that added 1,312 buffers. The level keeps it to failing paths.
+ROUTE_SETUP_ARGS  := $(ROUTE_SETUP_TOOL_ARGS_FEW_CELLS)

@@ -77,7 +77,7 @@ foreach scene {slow fast bist_slow bist_fast scan_slow scan_fast} {
 if {$broken} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap {*}$::env(ROUTE_SETUP_ARGS)
     set_hold_margins
     repair_timing -hold -hold_margin 0 -setup_margin $::env(SETUP_MARGIN)
     read_mode_constraints

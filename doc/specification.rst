@@ -48,7 +48,7 @@ acc_bank       core            Read-modify-write of the label records over the S
 feature        core            Central moments, orientation, Hu invariants, rotated box
 dsc_if         divided clock   Descriptor buffer and 16-bit valid/ready port
 spi_regs       SPI and core    SPI slave (mode 0), register file, interrupt
-mbist          core            March test of all 13 macros through their BIST ports
+mbist          core            March test of all 13 macros (14 at EXT_DIRS = 10) through their BIST ports
 clk_rst        all             Clock multiplexers, clock divider, reset synchronizers
 =============  ==============  ============================================================
 
@@ -448,6 +448,26 @@ Strip  Moment  Extents
 9      m03     (none)
 =====  ======  ==================
 
+For EXT_DIRS = 10 strips 0 to 9 take e0 to e16 and strip 10 takes the rest, as
+the following table gives. Strip 10 holds no moment, so its slice has three
+extent compares and no add, and a CLOSE reads eleven words.
+
+=====  ======  ==================
+Strip  Moment  Extents
+=====  ======  ==================
+0      m00     e0, e1, e2
+1      m10     e3, e4
+2      m01     e5, e6
+3      m20     e7, e8
+4      m11     e9, e10
+5      m02     e11, e12
+6      m30     e13
+7      m21     e14
+8      m12     e15
+9      m03     e16
+10     (none)  e17, e18, e19
+=====  ======  ==================
+
 7.2 Operations
 --------------
 
@@ -838,6 +858,59 @@ Descriptor port    cyan    Between the feature unit and the descriptor pads on
 The north band above the strips and the labeler is left to the logic that grows
 after placement (clock trees, hold cells, decap), and the utilization of section
 13.2 counts that logic.
+
+13.4 Ten-Direction Derivative
+-----------------------------
+
+The derivative ``bfe_chip_ext10`` is revision 1.1 built with EXT_DIRS = 10. Its
+eleventh record strip makes 14 macros, and it is laid out on an outline of its
+own with the pads, their order and sides, the core ring and grid, and the
+keep-out of this section.
+
+The first timed synthesis of the level gave the counts in the following table,
+beside release 1.0's (pads and macros included).
+
+===============  ========  =======  =========  =====================
+Level            EXT_DIRS  Cells    Registers  Planned cells
+===============  ========  =======  =========  =====================
+bfe_chip         6         64,962   13,573     65,000
+bfe_chip_ext10   10        68,333   14,251     about 69,500
+===============  ========  =======  =========  =====================
+
+The strips stand in face-to-face pairs as in section 13, three pairs in the west
+column and, in the east column, two pairs and strip 10 alone at the top. Strip
+10 is turned so that its pins face down, into the free place below it that a
+partner would take, which holds its slice. It carries no 54-bit add, so it is
+the strip that stands farthest from the moment generator and nearest the
+feature unit. The labeler's three macros stay in the west band. The strip
+columns leave north-south wires only the spine and the strip between the east
+column and the core ring, so the spine is 180 um wide in place of 120 um and
+the east margin 60 um in place of 20 um.
+
+The outline is derived from the routed design of run D2 (Ten-Direction
+Derivative Runs), whose areas are given in the following table. Standard cells
+count without fill and decap, as in section 13.2.
+
+=================================  ==========  ==============
+Item                               Instances   Area (um2)
+=================================  ==========  ==============
+Standard cells                     92,259      1,663,137
+SRAM macros                        14          1,855,876
+Keep-out                           1           122,500
+=================================  ==========  ==============
+
+At 53% the cells and macros need 3,519,013 / 0.53 = 6,639,647 um2, and the core
+adds the keep-out, so it holds 6,762,147 um2. A square core is then 2,600 um on a
+side. The die adds 370.5 um on each side as in section 13.2, and is rounded up
+to 3,342 um so that the core, on the site and row grid, keeps at least 370 um
+to every die edge. This gives a die of 3,342 x 3,342 um, or 11.17 mm2, which is
+the derivative's outline from run D4 on.
+
+Run D2 was built on a trial outline from the synthesized cells and macros at
+53% with the keep-out, (1,412,153 + 1,855,876) / 0.53 + 122,500 um2, a 2,508 um
+square core in a die of 3,250 um, and its routed design filled 57.10% of the core
+less the keep-out. The own utilization check holds the derivative's routed
+design to the same window as release 1.0's.
 
 14 Timing Budget
 ================

@@ -428,9 +428,9 @@ Scan clock balance                  37        7  shorter trees; cells added on t
                                                  extraction where a tree runs early
 Tester input delay cells            78       77
 Design repair                   11,398   11,442
-Setup repair                     2,455    4,009  1,300 fanout buffers of the repair
-                                                 at the routing stage, on paths that
-                                                 were not traced
+Setup repair                     2,455    4,009  1,312 load splits of the routing
+                                                 stage's setup repair, which no limit
+                                                 asked for (section 10)
 Ties                             1,559    1,559
 Spare groups                     2,128    2,128
 Antenna diodes                      26       27
@@ -668,3 +668,169 @@ the deepest clock gates made by the flow, a balance of the own top's groups on
 the routed extraction, and a divider lead other than 0.6 ns. The power of the
 slower leaf edge at the registers was not measured apart from the other
 changes.
+
+10 Setup Repair Buffers of the Routing Stage
+=============================================
+
+Release 2.0 holds 4,009 setup repair buffers against 2,455 in release 1.1.
+Release 1.1 is a change of release 1.0's routed database on spare cells, so its
+count is that of release 1.0's stages (``build/flow/pnr`` and
+``build/flow/logs``). Both counts follow the stage classification of
+``scripts/power_breakdown.py`` (its ``read_stages`` and ``repair_class``, the
+method of Cells Added After Synthesis, section 2), applied to the stage DEFs
+and logs of each build. The following table gives them by the stage that added
+them.
+
+===========================================  ===========  ===========
+Stage and command                            Release 1.0  Release 2.0
+                                             and 1.1
+===========================================  ===========  ===========
+Placement, ``repair_timing -setup``                  209          265
+Clock trees, ``repair_timing -setup``              1,411        1,531
+Routing, buffering step of the repair                835          901
+Routing, load splits of the same command               0        1,312
+Total                                              2,455        4,009
+===========================================  ===========  ===========
+
+10.1 Cause
+----------
+
+The 1,312 buffers (1,300 named ``fanout`` and 12 named ``load_slew``, since
+the repairs name split loads as the design repair does) were added by the
+setup repair of ``flow/route.tcl``, line 80 (``repair_timing -setup
+-skip_pin_swap``), on the global routes. Their running numbers (25,295 to
+26,606) lie above those of the command's own buffering step (``rebuffer24091``
+to ``rebuffer24991``) and below the hold buffers that follow. The command's
+table counts 901 inserted buffers up to its last step and 2,213 in its final
+row, where its count of resized cells also rises from 1,558 to 2,866. The
+routing log of release 2.0 (``build/flow/lp/flow/logs/9_route.log``) reads::
+
+    route: global: slow      setup  -5.853 ns, hold   0.184 ns
+    [INFO RSZ-0038] Inserted 599 buffers in 576 nets.
+    [INFO RSZ-0059] Removed 425 buffers.
+    [INFO RSZ-0040] Inserted 2213 buffers.
+    [INFO RSZ-0051] Resized 2866 instances: 2167 up, 0 up match, 699 down, 0 VT
+    route: repaired: slow      setup  -0.000 ns, hold   0.335 ns
+
+where release 1.0's (``build/flow/logs/9_route.log``) reads ``[INFO RSZ-0040]
+Inserted 835 buffers.``, exactly the count of its buffering step. After that
+step release 1.0 met the repair's target (+0.070 ns), while release 2.0 still
+missed it by 0.272 ns at four endpoints (the worst an SRAM data input), 3.1% of
+the 8.696 ns period. The load splits follow that near miss, in the part of the
+command that closes it. That part sizes every cell for slack and area and, as
+these buffers show, also splits the loads of weakly driven nets. Release 1.0
+had as many such nets (1,585 scan-enable nets and 1,453 reset nets of 7 or 8
+loads in ``build/flow/pnr/8_fill.def``, against 1,624 and 1,451 in release 2.0)
+and none was split.
+
+No limit drove them. Each split net had 7 or 8 loads before (1,241 of 1,281),
+which meets the fanout limit of 8 (``constraints/board.sdc``, and the Liberty's
+``default_max_fanout``). No net broke the slew limit (2.507 ns) or the
+capacitance limit (0.300 pF on ``sg13g2_buf_1``). The design repair just before
+them had left no violation on the global routes, and ``place_drv.rpt`` and
+``cts_drv.rpt`` list only the output pads and one root multiplexer input. A
+typical net, ``net18021`` (a ``sg13g2_buf_1`` of the scan_en tree to 8 SCE pins
+of ``u_core.u_labeler``), carries 0.050 to 0.056 pF and an edge of 0.359 ns at
+the driver (``report_net`` in OpenROAD on ``8_fill.def`` with the fitted wire
+values at the slow corner). Setup slack did not drive them either. The
+scan-enable nets are timed only in the scan mode, with 19.9 ns or more, the
+reset nets had 2.25 ns or more, and only 13 data nets had less than 0.5 ns.
+
+The split follows the slew at the far load instead. Of the scan-enable leaf
+nets of 7 or 8 loads on ``sg13g2_buf_1``, 218 of 219 with a far-end slew of
+0.40 ns or more were split, 353 of 611 between 0.38 and 0.40 ns, and 33 of 680
+below that. The reset nets of that kind show the same edge (44 of 46, 67 of 101
+and 56 of 1,263). The data nets show no such edge. The scan_en tree's cells are
+held from repair after the clock tree (``hold_input_tree`` in
+``flow/scan_timing.tcl``), but its nets are not, so the closing pass could
+split every leaf under a held driver.
+
+10.2 Split Nets
+---------------
+
+The following table gives the 1,312 buffers by the class of the net they split,
+with the nets' state on the global routes just before the setup repair (slew,
+slack) and in ``9_route.def`` (loads after). A net's unit is that of the
+registers its loads are or reach, since combinational cells carry flat names.
+
+==================  =====  =======  ==================  ========  ======  =============  =========  =================================
+Net class           Nets   Buffers  Driver before       Loads     Loads   Far slew ns,   Least      Units by buffers
+                                                        before    after   median, most   slack ns
+==================  =====  =======  ==================  ========  ======  =============  =========  =================================
+Scan enable (SCE)     605      605  buf_1 605 (held)    8 (599)        5  0.397, 0.423      19.874  labeler 202, bank 156, feature
+                                                                                                    112, fifo 64, moment 31, other 40
+Reset (RESET_B)       169      170  buf_1 164, other 5  8 (136)        4  0.390, 0.420       2.249  labeler 124, bank 17, other 29
+Data                  507      537  buf_1 277, inv_1    8 (300),       3  0.311, 0.816      -0.064  labeler 175, bank 127, feature
+                                    146, flip-flop 22,  7 (169)                                     113, run_enc 34, dsc 34, other 54
+                                    new 21, other 41
+Total               1,281    1,312
+==================  =====  =======  ==================  ========  ======  =============  =========  =================================
+
+"Loads before" gives the most common count, and "Loads after" the median of the
+loads left on the original driver. The other loads hang on the new buffer, so
+each net still reaches 8 loads in the median. Of the reset drivers, 118 were
+also sized from ``sg13g2_buf_1`` to ``sg13g2_buf_2``. Most buffers are
+``sg13g2_buf_1`` (1,157), and 1,252 nets took one buffer, 27 took two and 2
+took three.
+
+The nets and loads come from the component and net sections of
+``build/flow/lp/flow/pnr/8_fill.def`` and ``9_route.def``, traced in Python,
+and the counts of nets by slew come from the same state. The slews and slacks
+were read (``slew_max`` and ``slack_max`` at every driver and load, over all
+six scenes) in a copy of the routing stage run in a scratch folder outside
+``build/``, on a copy of ``8_fill.odb`` with the level's settings and 4
+threads, stopped before the setup repair. The same copy run through routing and
+the ECO stage gave ``9_route.def`` and ``10_eco.def`` equal to the release's
+byte for byte (``cmp``), so it stands for the release run.
+
+10.3 Fix
+--------
+
+The miss that started the closing pass lay in the global routes' estimate only.
+Without any setup repair at the routing stage the same layout missed by 0.583
+ns on the global routes and met by +0.274 ns once routed and extracted. The fix
+is therefore a setting that keeps the closing step of the routing stage's setup
+repair to the cells of failing paths, so that a near miss on the global routes
+goes to the ECO stage's repair on extracted wires. ``flow/route.tcl`` passes
+``ROUTE_SETUP_ARGS`` to the command, and the variable is empty by default, so
+the releases run the command as before.
+
+Two values were tried in a scratch copy of the routing stage on release 2.0's
+database, and then on the derivative (Ten-Direction Derivative Runs,
+section 4). OpenROAD's own ``-skip_last_gasp`` removed the load splits of
+release 2.0 but changed nothing on the derivative, whose repair had met its
+target before the closing step: run D5 with it equals D4 byte for byte. The
+tool's option that keeps the closing step to failing paths
+(``ROUTE_SETUP_TOOL_ARGS_FEW_CELLS`` in ``tools/tools.mk``) removed them on
+both, and the derivative takes it. The following table gives the scratch runs
+on release 2.0's database against the release.
+
+==========================================  ===========  ================  ===========
+Figure                                      Release 2.0  -skip_last_gasp   Few cells
+==========================================  ===========  ================  ===========
+Setup repair buffers, final stage                 4,009             2,024        2,024
+Hold cells, final stage                           3,803             3,984        3,614
+Setup slack on global routes, slow (ns)          -0.000            -0.583     not read
+Setup slack after the ECO stage, slow (ns)       +0.283            +0.273       +0.238
+Hold slack after the ECO stage, fast (ns)        +0.089            +0.091     not read
+Slew, load and fanout misses after ECO                0                 0            0
+==========================================  ===========  ================  ===========
+
+The setup repair buffers are counted as in the first table, and the slacks and
+misses are the ``route:`` and ``eco:`` lines of the two stages' logs. With
+either value the routing stage's setup repair removed 1,985 setup repair
+buffers (the 1,312 load splits and the 901 of the buffering step, less 228
+earlier ones that this step had taken out). With an empty value a scratch run
+of the changed line rebuilt release 2.0's ``9_route.def`` and ``10_eco.def``
+byte for byte.
+
+10.4 Not Checked
+----------------
+
+Releases 1.0 and 1.1 were not rebuilt with the changed line. They are expected
+to stay byte for byte as they are, since release 2.0 did. The scratch runs on
+release 2.0's database had no sign-off, no power run and no equivalence check,
+so the power of the 1,312 buffers is not known. The rule by which the layout
+tool picks the nets it splits was not found. The far-end slew separates the
+scan-enable and reset nets but not the data nets, and the placement stage's
+repair, which also ended 0.284 ns short, split no loads.

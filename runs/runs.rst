@@ -55,6 +55,12 @@ L15   227d6c0 + changes   ECO        +0.073    0.000     +0.086     0         0 
 L16   227d6c0 + changes   ECO        +0.259    0.000     +0.085     0         0    64,748  not recorded  Low-Power Implementation Runs
 L17   227d6c0 + changes   ECO        +0.322    0.000     +0.090     0         0    64,748  not recorded  Low-Power Implementation Runs
 REL4  227d6c0             ECO        +0.320    0.000     +0.088     0         0    64,748  not recorded  Low-Power Implementation Runs
+D1    6b003c8 + changes   route      not run   not run   not run    519       n/a  68,333  not recorded  Ten-Direction Derivative Runs
+D2    6b003c8 + changes   ECO        +0.366    0.000     +0.088     0         1    68,333  1,663,137     Ten-Direction Derivative Runs
+D3    6b003c8 + changes   ECO        +0.299    0.000     +0.088     0         1    68,333  1,663,529     Ten-Direction Derivative Runs
+D4    566ef4d             ECO        +0.374    0.000     +0.082     0         0    68,333  1,651,790     Ten-Direction Derivative Runs
+D5    566ef4d + option    ECO        +0.374    0.000     +0.082     0         0    68,333  1,651,790     Ten-Direction Derivative Runs
+D6    95a2275             ECO        +0.373    0.000     +0.086     0         0    68,333  1,639,546     Ten-Direction Derivative Runs
 ====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  =============================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -106,3 +112,12 @@ clean checkout of commit 227d6c0 ran ``make signoff`` with the release bars,
 rebuilt the layouts of REL2 and L12 byte for byte, and passed all three
 sign-offs (Low-Power Implementation Runs, section 8). Its row gives release
 2.0's figures.
+D1 to D4 are the ten-direction derivative (level ``bfe_chip_ext10``), laid out
+from the synthesis of revision 1.1 at EXT_DIRS = 10 with the level's settings
+(Ten-Direction Derivative Runs). Their slacks are the flow's own after its ECO
+stage, and their area counts the routed cells. D1 overflowed global routing on
+the trial outline and stopped there; its overflow column counts the gcell edges
+short of free tracks. D2 widened the spine and the east margin, and its routed
+design gave the outline. D3 is D2 with the clock gate copies, and D4 is the
+first run on the derived outline. D5 and D6 try two options of the routing
+stage's setup repair, and D6's is kept.

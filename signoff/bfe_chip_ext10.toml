@@ -94,10 +94,10 @@ reason = "the 10 pF board load is above the output pad's Liberty limit of 2.1 pF
 # point per pad in the order of the pad names. Written by
 # scripts/supply_points.py from the routed DEF; do not edit by hand.
 [power]
-sources.VDD = [["TopMetal1", 355.56, 1191.22], ["TopMetal1", 2933.40, 572.75], ["TopMetal1", 2933.40, 2439.72],
-               ["TopMetal2", 482.56, 2933.16], ["TopMetal2", 2618.00, 2933.16], ["TopMetal2", 1081.03, 355.44]]
-sources.VSS = [["TopMetal1", 340.56, 2430.66], ["TopMetal1", 2948.40, 1183.65], ["TopMetal1", 2948.40, 2897.66],
-               ["TopMetal2", 1457.56, 2948.16], ["TopMetal2", 2919.00, 2948.16], ["TopMetal2", 2057.56, 340.44]]
+sources.VDD = [["TopMetal1", 356.04, 1220.47], ["TopMetal1", 2986.20, 576.75], ["TopMetal1", 2986.20, 2484.75],
+               ["TopMetal2", 483.04, 2986.08], ["TopMetal2", 2671.00, 2986.08], ["TopMetal2", 1083.04, 355.44]]
+sources.VSS = [["TopMetal1", 341.04, 2472.66], ["TopMetal1", 3001.20, 1200.65], ["TopMetal1", 3001.20, 2949.66],
+               ["TopMetal2", 1508.04, 3001.08], ["TopMetal2", 2972.00, 3001.08], ["TopMetal2", 2108.04, 340.44]]
 
 # ------------------------------------------------------------------------------
 # Crossings

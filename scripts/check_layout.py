@@ -668,17 +668,22 @@ def check_topmetal2(shapes, scale):
             not close and len(shapes) > 0)
 
 
-def decap_windows(layout, flow, pieces):
+def decap_windows(layout, flow, pieces, masters):
     """Windows of the logic area and windows holding decap, as grid indexes.
     Windows stand on a grid from the core's lower-left corner. A row piece
     belongs to the windows that hold its lower edge, and a decap cell to the
-    window that holds its lower-left corner, as the flow placed them."""
+    window that holds its lower-left corner, as the flow placed them. A
+    window counts only where a row piece in it is as wide as the narrowest
+    decap cell, since a sliver at the core's edge can hold none."""
     size = round(flow["window"] * layout.scale)
+    least = min(round(masters[name].width * layout.scale) for name in flow["decap"] if name in masters)
     x0, y0 = layout.core[0], layout.core[1]
     windows = set()
     for x1, y1, x2, y2 in pieces:
         for column in range((x1 - x0) // size, (x2 - x0 - 1) // size + 1):
-            windows.add((column, (y1 - y0) // size))
+            left, right = max(x1, x0 + column * size), min(x2, x0 + (column + 1) * size)
+            if right - left >= least:
+                windows.add((column, (y1 - y0) // size))
     held = defaultdict(list)
     for component in layout.components:
         if component.placed and component.master in flow["decap"]:
@@ -694,7 +699,7 @@ def check_decap(layout, masters, flow):
             f"decap {decap:.0f} um2 over standard cells {cells:.0f} um2, least {100 * flow['share']:.0f} %",
             share >= 100 * flow["share"])
 
-    windows, held, size = decap_windows(layout, flow, logic_rows(layout, flow, masters))
+    windows, held, size = decap_windows(layout, flow, logic_rows(layout, flow, masters), masters)
     empty = sorted((key for key in windows if key not in held), key=lambda key: (key[1], key[0]))
     for column, row in empty[:SHOWN]:
         note(f"decap: window at ({microns(layout.core[0] + column * size, scale):.0f}"

@@ -87,7 +87,7 @@ def wire_in_keepout(text, layout):
 def decap_window(text, layout, flow, masters):
     """Every decap cell of the fullest window of the logic area is removed."""
     pieces = checks.logic_rows(layout, flow, masters)
-    _, held, size = checks.decap_windows(layout, flow, pieces)
+    _, held, size = checks.decap_windows(layout, flow, pieces, masters)
     room = {}
     for x1, y1, x2, y2 in pieces:
         for column in range((x1 - layout.core[0]) // size, (x2 - layout.core[0] - 1) // size + 1):

@@ -91,16 +91,8 @@ fault-floorplan-ext10: ext10-place
 # check holds the level's targets and reports release 2.0's goals beside them.
 EXT10_HANDOFF := handoff/ext10
 EXT10_CLOCK_TARGETS := --insertion 3.50 --skew-slow 0.50 --skew-fast 0.38 --insertion-goal 3.0 --skew-goal 0.25
-EXT10_CHECKS = MAKEFLAGS= $(MAKE) --no-print-directory -C $(EXT10_TREE) -k BUILD=$(abspath $(EXT10_FLOW)) \
-    FLOW_SETTINGS=$(EXT10_SETTINGS) SIM_CHECK_DIR=$(abspath $(EXT10_FLOW))/checks \
-    REGISTER_RECORD=$(abspath $(EXT10_FLOW))/synth/registers.tsv SDF_DIR=$(abspath $(EXT10_FLOW))/sdf \
-    HANDOFF_DIR=$(abspath $(EXT10_FLOW))/handoff FINAL_DEF=$(abspath $(EXT10_STAGE))/final.def \
-    CHIP_GDS=$(abspath $(EXT10_GDS)) NETLIST_ROUTED=$(abspath $(EXT10_STAGE))/10_eco.v \
-    DEF_ROUTED=$(abspath $(EXT10_STAGE))/10_eco.def DB_ROUTED=$(abspath $(EXT10_STAGE))/10_eco.odb \
-    SPEF_ROUTED=$(abspath $(EXT10_STAGE))/10_eco.spef SIGNOFF_DIR=$(abspath $(EXT10_SIGNOFF)) \
-    SCAN_CHAINS_FILE=$(abspath $(EXT10_HANDOFF))/scan_chains.txt \
-    CLOCK_CHECK_DB=$(abspath $(EXT10_STAGE))/10_eco.odb CLOCK_CHECK_SPEF_DIR=$(abspath $(EXT10_SIGNOFF))/parasitics \
-    CLOCK_CHECK_DIR=$(abspath $(EXT10_FLOW))/checks/clock CLOCK_TARGETS="$(EXT10_CLOCK_TARGETS)"
+EXT10_CHECKS = $(call level_checks,$(EXT10_TREE),$(EXT10_FLOW),$(EXT10_SETTINGS),$(EXT10_SIGNOFF),$(EXT10_HANDOFF)) \
+    CLOCK_TARGETS="$(EXT10_CLOCK_TARGETS)"
 
 signoff-ext10: ext10-gds check-floorplan-ext10 fault-floorplan-ext10
 	signoff run signoff/bfe_chip_ext10.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(EXT10_SIGNOFF)

@@ -77,16 +77,20 @@ fault-floorplan-lp: lp-place $(FINAL_DEF)
 # revision 1.1, on this level's layout and netlist. The chain description of
 # release 2.0 is the committed one.
 LP_HANDOFF := handoff/2.0
-LP_CHECKS = MAKEFLAGS= $(MAKE) --no-print-directory -C $(LP_TREE) -k BUILD=$(abspath $(LP_FLOW)) \
-    FLOW_SETTINGS=$(LP_SETTINGS) SIM_CHECK_DIR=$(abspath $(LP_FLOW))/checks \
-    REGISTER_RECORD=$(abspath $(LP_FLOW))/synth/registers.tsv SDF_DIR=$(abspath $(LP_FLOW))/sdf \
-    HANDOFF_DIR=$(abspath $(LP_FLOW))/handoff FINAL_DEF=$(abspath $(LP_STAGE))/final.def \
-    CHIP_GDS=$(abspath $(LP_GDS)) NETLIST_ROUTED=$(abspath $(LP_STAGE))/10_eco.v \
-    DEF_ROUTED=$(abspath $(LP_STAGE))/10_eco.def DB_ROUTED=$(abspath $(LP_STAGE))/10_eco.odb \
-    SPEF_ROUTED=$(abspath $(LP_STAGE))/10_eco.spef SIGNOFF_DIR=$(abspath $(LP_SIGNOFF)) \
-    SCAN_CHAINS_FILE=$(abspath $(LP_HANDOFF))/scan_chains.txt \
-    CLOCK_CHECK_DB=$(abspath $(LP_STAGE))/10_eco.odb CLOCK_CHECK_SPEF_DIR=$(abspath $(LP_SIGNOFF))/parasitics \
-    CLOCK_CHECK_DIR=$(abspath $(LP_FLOW))/checks/clock
+# $(call level_checks,TREE,FLOW,SETTINGS,SIGN-OFF,HAND-OFF): the own checks of a
+# level laid out in a patched copy, run in that copy on the level's files.
+level_checks = MAKEFLAGS= $(MAKE) --no-print-directory -C $(1) -k BUILD=$(abspath $(2)) \
+    FLOW_SETTINGS=$(3) SIM_CHECK_DIR=$(abspath $(2))/checks \
+    REGISTER_RECORD=$(abspath $(2))/synth/registers.tsv SDF_DIR=$(abspath $(2))/sdf \
+    HANDOFF_DIR=$(abspath $(2))/handoff FINAL_DEF=$(abspath $(2))/pnr/final.def \
+    CHIP_GDS=$(abspath $(2))/$(DESIGN_TOP).gds NETLIST_ROUTED=$(abspath $(2))/pnr/10_eco.v \
+    DEF_ROUTED=$(abspath $(2))/pnr/10_eco.def DB_ROUTED=$(abspath $(2))/pnr/10_eco.odb \
+    SPEF_ROUTED=$(abspath $(2))/pnr/10_eco.spef SIGNOFF_DIR=$(abspath $(4)) \
+    SCAN_CHAINS_FILE=$(abspath $(5))/scan_chains.txt \
+    CLOCK_CHECK_DB=$(abspath $(2))/pnr/10_eco.odb CLOCK_CHECK_SPEF_DIR=$(abspath $(4))/parasitics \
+    CLOCK_CHECK_DIR=$(abspath $(2))/checks/clock
+unexport level_checks
+LP_CHECKS = $(call level_checks,$(LP_TREE),$(LP_FLOW),$(LP_SETTINGS),$(LP_SIGNOFF),$(LP_HANDOFF))
 
 signoff-lp: lp-gds check-floorplan-lp fault-floorplan-lp
 	signoff run signoff/bfe_chip_lp.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF)

@@ -183,7 +183,105 @@ The outline was derived from D2's routed design at 53% by the method of release
 3,342 x 3,342 um, 11.17 mm2. D4 is the first run on it, and its routed design fills
 52.83% of the core less the keep-out.
 
-6 Open
+6 First Full Pass
+=================
+
+D6 is the level's first full pass on its frozen outline: synthesis, the
+floorplan of 14 macros, scan flip-flops and 8 chains (1,781 and 1,782
+flip-flops), power grid, placement, spares, clock trees with the gate copies,
+decap, routing with no violation, the ECO stage and the merged GDS. Run DS1, a
+whole sign-off of D4, was stopped after 26 of its checks had passed and none had failed, when D6
+took the routing setting; run DS2 is the whole sign-off of D6 in the
+functional, scan and BIST modes at every corner, with the testbench at
+EXT_DIRS = 10 and the level's own synthesis.
+
+DS2 ran ``signoff run signoff/bfe_chip_ext10.toml -j 12 --record`` on D6 in
+1 h 40 min and ended::
+
+    PASS  slack        45 of 45 items passed, 235 s
+    PASS  lvs          26 of 26 items passed, 3202 s
+    PASS  drc          3 of 3 items passed, 5961 s
+    SIGNOFF PASS bfe_chip_ext10: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+No check failed, so ``signoff/pending`` holds no row of the sign-off for the
+level. The following table gives its main figures beside release 2.0's whole
+sign-off S1 (Low-Power Implementation Runs, section 4).
+
+===================================  ======================  ======================
+Figure                               Release 2.0, S1         D6, DS2
+===================================  ======================  ======================
+Setup, slow, worst of all modes      +0.320 ns               +0.411 ns
+Hold, fast, worst of all modes       +0.088 ns               +0.086 ns
+Workload power, typical              66.69 mW                71.17 mW
+Clock power                          12.48 mW                14.50 mW
+Macro power                          14.76 mW                16.17 mW
+Sequential power                     24.81 mW                25.75 mW
+IR drop                              0.22%                   0.25%
+bench_line_cycles                    1,833                   1,833
+Coverage, lines and branches         99.23%, 98.82%          99.23%, 98.82%
+Mutants caught                       90%                     90% (27 of 30)
+Synthesized cells (sign-off's own)   64,711                  68,295
+Routed cells                         86,417                  89,518
+Routed cell area                     1,567,173 um2           1,639,546 um2
+Die                                  3,289 x 3,289 um        3,342 x 3,342 um
+DRC, LVS, antenna                    pass                    pass
+===================================  ======================  ======================
+
+The worst setup paths at every mode and corner are the descriptor port's
+outputs, +0.411 ns at the slow corner, and the worst hold is +0.086 ns at the
+fast corner (``runs/ext10_paths.txt``, written by ``scripts/path_excerpt.py``
+from DS2's timing reports). The workload draws 4.48 mW more than release 2.0, of which the clock
+tree takes 2.02 mW and the macros, one more strip among them, 1.41 mW. The
+limits record this figure without a bound.
+
+The own checks ran on D6 with the make target of the level
+(``make own-checks-ext10``, D6's folder and DS2's extraction and power). The
+following table gives their results. Each fault failed as it must.
+
+==============================  ==============================================================
+Check                           Result on D6
+==============================  ==============================================================
+Layout                          utilization 52.65%, keep-out clean in DEF and GDS, TopMetal2
+                                spacing, decap 10.64% with no empty window, 286 spare groups
+                                within 137.4 um
+IR feed points, IO rail drop    every supply pad strapped; IOVDD and IOVSS drop 0.011%
+Scan shift and description      8 of 8 chains shift; ``handoff/ext10/scan_chains.txt`` current
+Scan capture                    114,000 captures of 14,250 registers equal to the RTL, also
+                                timed at both corners
+Reset from unknown              no output X or Z after reset
+Gate-level BIST                 passes with 14 macros; faults in strip 3, strip 10 and the
+                                parent table give BIST_FAIL 0x0008, 0x0400 and 0x2000
+Clock tree                      fails: see the following table
+==============================  ==============================================================
+
+The decap check first failed on 23 windows of a 0.16 um sliver at the core's
+east edge, which no decap cell fits. The check now counts a window only where a
+decap cell fits, which leaves release 1.0's count of windows as it was.
+
+The clock tree check on DS2's extraction gives the following figures for the
+core clock against the level's limits and release 2.0's goals.
+
+=====================  =========  ==========  ==========  =====================
+Figure                 D6         Limit       Goal        Result
+=====================  =========  ==========  ==========  =====================
+Insertion, slow (ns)   3.748      3.50        3.0         fails
+Skew, slow (ns)        0.559      0.50        0.25        fails
+Skew, fast (ns)        0.295      0.38        0.25        meets the limit
+Clock pin slew         0 over     Liberty     Liberty     meets
+Clock nets extracted   4,335 of   all         all         fails
+                       4,336
+=====================  =========  ==========  ==========  =====================
+
+The latest register is in strip 3's slice and the earliest in the feature
+unit, as the copies moved the bank's groups later. The unextracted net is the
+output of a tree buffer, ``clkbuf_12_8__f__001331_``, that drives nothing. It is
+already unloaded after the tree stage, which takes out emptied branches only
+for the forwarded clock. Its move of SRAM leaf buffers onto other taps takes
+loads off tree nets and is the likely source, but that was not confirmed. The
+SRAM lead of 0.6 ns and the divider lead were kept from release 2.0 and not
+derived again on this tree. The three misses stand in ``signoff/pending``.
+
+7 Open
 ======
 
 The placed picture puts the pixel front end north of the labeler, not beside

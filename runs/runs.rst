@@ -61,6 +61,7 @@ D3    6b003c8 + changes   ECO        +0.299    0.000     +0.088     0         1 
 D4    566ef4d             ECO        +0.374    0.000     +0.082     0         0    68,333  1,651,790     Ten-Direction Derivative Runs
 D5    566ef4d + option    ECO        +0.374    0.000     +0.082     0         0    68,333  1,651,790     Ten-Direction Derivative Runs
 D6    95a2275             ECO        +0.373    0.000     +0.086     0         0    68,333  1,639,546     Ten-Direction Derivative Runs
+DS2   95a2275             sign-off   +0.411    0.000     +0.086     0         0    68,333  1,639,546     Ten-Direction Derivative Runs
 ====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  =============================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -120,4 +121,6 @@ the trial outline and stopped there; its overflow column counts the gcell edges
 short of free tracks. D2 widened the spine and the east margin, and its routed
 design gave the outline. D3 is D2 with the clock gate copies, and D4 is the
 first run on the derived outline. D5 and D6 try two options of the routing
-stage's setup repair, and D6's is kept.
+stage's setup repair, and D6's is kept. DS2 is the whole sign-off of D6, with
+the worst slacks over every mode and corner; a whole sign-off of D4 (DS1) was
+stopped for it after 26 checks had passed.

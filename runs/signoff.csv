@@ -27,6 +27,20 @@ bfe_chip_eco1,setup_slack_ns,0.337455
 bfe_chip_eco1,synth_cells,64711
 bfe_chip_eco1,timed_endpoints,83486
 bfe_chip_eco1,wire_length_um,6.32509e+06
+bfe_chip_ext10,bench_line_cycles,1833
+bfe_chip_ext10,cell_area_um2,1.63955e+06
+bfe_chip_ext10,core_area_um2,6.76208e+06
+bfe_chip_ext10,die_area_um2,1.1169e+07
+bfe_chip_ext10,excepted_endpoints,946
+bfe_chip_ext10,exceptions,17
+bfe_chip_ext10,hold_slack_ns,0.086012
+bfe_chip_ext10,max_delays_ns,8.695
+bfe_chip_ext10,period_ns,8.695
+bfe_chip_ext10,power_mw,71.1667
+bfe_chip_ext10,setup_slack_ns,0.411363
+bfe_chip_ext10,synth_cells,68295
+bfe_chip_ext10,timed_endpoints,87732
+bfe_chip_ext10,wire_length_um,6.6464e+06
 bfe_chip_lp,bench_line_cycles,1833
 bfe_chip_lp,cell_area_um2,1.56717e+06
 bfe_chip_lp,core_area_um2,6.49118e+06

@@ -281,8 +281,18 @@ loads off tree nets and is the likely source, but that was not confirmed. The
 SRAM lead of 0.6 ns and the divider lead were kept from release 2.0 and not
 derived again on this tree. The three misses stand in ``signoff/pending``.
 
+After DS2, ``make ext10`` at commit ade6c09 rebuilt D6's placed, tree-stage
+and final DEFs in the project's build folder byte for byte (``cmp``). With the
+same scripts, releases 1.0 and 2.0 were laid out again in scratch folders, and
+their final DEFs equal those of the release run REL4 byte for byte.
+
 7 Open
 ======
+
+No release run of all four levels has been made from a clean checkout, so the
+log of ``make signoff`` with four verdicts has not been seen. The SRAM and
+divider leads were kept from release 2.0. The clock tree misses and the
+unloaded tree buffer of section 6 are left to the level's closure.
 
 The placed picture puts the pixel front end north of the labeler, not beside
 the pixel pads on the west edge as in release 1.0.

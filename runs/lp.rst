@@ -827,8 +827,10 @@ byte for byte.
 10.4 Not Checked
 ----------------
 
-Releases 1.0 and 1.1 were not rebuilt with the changed line. They are expected
-to stay byte for byte as they are, since release 2.0 did. The scratch runs on
+With the changed line and an empty value, releases 1.0 and 2.0 were laid out
+again in scratch folders (commit ade6c09), and their final DEFs equal those of
+the release run REL4 byte for byte. Release 1.1, a change of release 1.0's
+database by unchanged scripts, was not rebuilt. The scratch runs on
 release 2.0's database had no sign-off, no power run and no equivalence check,
 so the power of the 1,312 buffers is not known. The rule by which the layout
 tool picks the nets it splits was not found. The far-end slew separates the

@@ -150,9 +150,18 @@ reason = "four-phase handshake of the joint FIFO reset between the core and pixe
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_core.u_spi.*"]
+to     = ["u_core.u_spi.rd_req", "u_core.u_spi.rd_addr_hold", "u_core.u_spi.wr_req",
+          "u_core.u_spi.wr_addr_hold", "u_core.u_spi.wr_data_hold", "u_core.u_spi.u_sync_rd_ack.*"]
 modes  = ["func", "bist"]
-reason = "the SPI registers take the pad reset without a synchronizer: spi_sclk is stopped while rst_n rises, and the first transfer starts 200 ns later"
+reason = "spi_sclk registers that the pad reset alone resets keep their reset values at any spi_sclk edge around its release: while spi_csn is high the bit logic is held in reset, so edge_count is 0, the read request and address load only at edge 7 and the write request at edge 31, the write hold's clock gate stays closed, and the core reset holds rd_ack at 0 until after the release"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi.edge_count", "u_core.u_spi.shift_in", "u_core.u_spi.addr_in",
+          "u_core.u_spi.is_read", "u_core.u_spi.shift_out", "u_core.u_spi.miso_q"]
+modes  = ["func", "bist"]
+reason = "the SPI bit logic is reset while rst_n is low or spi_csn is high; no transfer starts until 200 ns after rst_n rises (Interface Specification, section 2), so spi_csn is high at the release, and the bit logic leaves reset at the falling edge of spi_csn, ahead of the transfer's first spi_sclk edge"
 
 [[crossing]]
 scheme = "reset"

@@ -9,8 +9,8 @@
 # Pixel clock and core clock
 # ------------------------------------------------------------------------------
 # Write pointer in Gray code through sync_2ff, FIFO words held until the
-# synchronized pointer covers them, the overflow and frame-start toggles, and
-# the pixel side's acknowledge of the joint FIFO reset.
+# synchronized pointer covers them, the overflow toggle, and the pixel side's
+# acknowledge of the joint FIFO reset.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks clk]
 

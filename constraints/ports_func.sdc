@@ -33,8 +33,10 @@ set_output_delay -clock spi_sclk -min  0.0 [get_ports spi_miso]
 # Reset and interrupt
 # ------------------------------------------------------------------------------
 # rst_n asserts asynchronously in every domain and is released through
-# reset_sync, or in the SPI logic while spi_sclk is stopped, so it has no
-# clock. Bound it at the registers' reset pins and drop its hold. The reset
+# reset_sync, except at the SPI request and hold registers. Those keep their
+# values at any spi_sclk edge around the release, because spi_csn high holds
+# the bit logic in reset. rst_n therefore has no clock. Bound it at the
+# registers' reset pins and drop its hold. The reset
 # bypass inputs of reset_sync lead nowhere while test_mode is 0.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports rst_n]

@@ -213,6 +213,8 @@ module bfe_core #(
   logic        ev_row_ovf;
   logic        ev_label_ovf;
   logic        ev_dsc_stall;
+  logic        frame_held;
+  logic        label_busy;
   logic        frame_busy;
   logic        line_done;
   logic [15:0] line_cycles;
@@ -231,7 +233,8 @@ module bfe_core #(
     .tok_start    (tok_start),
     .tok_end      (tok_end),
     .tok_row      (tok_row),
-    .tok_frame    (tok_frame)
+    .tok_frame    (tok_frame),
+    .frame_held   (frame_held)
   );
 
   labeler u_labeler (
@@ -265,7 +268,7 @@ module bfe_core #(
     .ev_row_ovf   (ev_row_ovf),
     .ev_label_ovf (ev_label_ovf),
     .ev_dsc_stall (ev_dsc_stall),
-    .frame_busy   (frame_busy),
+    .frame_busy   (label_busy),
     .line_done    (line_done),
     .line_cycles  (line_cycles),
     .frame_done   (frame_done),
@@ -279,6 +282,11 @@ module bfe_core #(
     .bist_expect  (bist_expect[NUM_STRIPS +: 3]),
     .bist_fail    (bist_fail[NUM_STRIPS +: 3])
   );
+
+  // STATUS.FRAME_BUSY: the run encoder holds a frame before its first token
+  // reaches the labeler, and a frame cut inside its first run has no token
+  // there until the next frame start
+  assign frame_busy = frame_held | label_busy;
 
   // ==========================================================================
   // Moments and accumulator bank

@@ -22,7 +22,10 @@ module run_enc
   output logic [10:0] tok_start,
   output logic [10:0] tok_end,
   output logic [9:0]  tok_row,
-  output logic [7:0]  tok_frame
+  output logic [7:0]  tok_frame,
+
+  // Frame from its sof word until its FRAME_END token is taken
+  output logic        frame_held
 );
 
   // ==========================================================================
@@ -367,6 +370,8 @@ module run_enc
 
   assign skid_load = tok_valid & ~tok_ready & emit;
   assign tok_load  = ~(tok_valid & ~tok_ready) & (skid_valid | emit);
+
+  assign frame_held = frame_open | tok_valid | skid_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -162,9 +162,12 @@ Bit    Name          Set when
 6      BIST_FAILED   A BIST run ended with a fail flag set
 7      FRAME_DONE    The core completed a frame, in the cycle in which FRAME_COUNT
                      advances (1.0: reserved)
-8      FRAME_BUSY    A frame is open in the core (read only)
+8      FRAME_BUSY    A frame is open in the core: its first FIFO word has been
+                     read and it is not yet complete (read only)
 9      BIST_BUSY     BIST is running (read only)
 =====  ============  ==========================================================
+
+A frame is complete when the labeler has queued the last close of its frame end.
 
 irq is 1 while (STATUS & IRQ_MASK) has a bit set. IRQ_MASK has bits 0 to 9 (1.0:
 bits 0 to 6, 8 and 9), so the live bits can raise irq too, and in 1.1 so can the
@@ -194,6 +197,8 @@ Word     Field       Content
 18-31    HU          H1 to H7, binary32 each, low word first
 =======  ==========  ================================================================
 
+Bits that the table does not name are 0.
+
 5 Concurrent Requests
 =====================
 
@@ -213,8 +218,8 @@ A merge and a close of one label           Cannot occur: a label closes only at 
 Free of a closed label and a new run       The label is free only after its record is
                                            read; a new run takes another label
 SPI write to THRESH during a frame         Takes effect at the next frame start
-SPI write of CORE_RST during a frame       Takes effect at once; the open frame is
-                                           discarded
+SPI write of CORE_RST during a frame       Takes effect at once; the open frame, one
+                                           that is not yet complete, is discarded
 SPI write of PIX_RST during a frame        Takes effect at once in the pixel front
                                            end. The core ends the open frame at the
                                            next frame start, as after PIX_OVF, and

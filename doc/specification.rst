@@ -97,8 +97,11 @@ Pixel FIFO words                Held in the FIFO; read once the synchronized poi
 Threshold, core to pixel        Value held, toggle through a synchronizer, captured on change
 SPI write, SPI to core          Word held, request toggle through a synchronizer
 SPI read, core to SPI           Read data held, acknowledge toggle through a synchronizer
-Status flags, pixel to core     Sticky level through a synchronizer
+Overflow event, pixel to core   Toggle through a synchronizer, edge-detected in the core
 Resets                          Asynchronous assertion, release through ``reset_sync``
+rst_n into the SPI logic        Released without a synchronizer. spi_csn is high at the
+                                release and holds the bit logic in reset, so no SPI
+                                register changes at a spi_sclk edge near it
 irq output                      Asynchronous output, bounded by a maximum delay
 ==============================  ==============================================================
 
@@ -209,7 +212,9 @@ Bits     Name      Meaning
 =======  ========  ====================================================================
 
 A line with no pixel (pix_lval high for zero cycles) writes no word. Every line
-writes at least one word, the last with eol set.
+writes at least one word, the last with eol set. A frame without a line writes no
+word, and the core does not see it. The porches between pix_fval and pix_lval may
+be zero cycles.
 
 3.2 Threshold Hand-over
 -----------------------
@@ -310,9 +315,9 @@ run's merges, and one MERGE operation for every merge, in that order.
 
 At ROW_END of row y the labeler does the following, in order.
 
-1. Every allocated label L with seen_prev, not seen_cur and not linked is closed: it
-   is marked closing and sent to the feature unit's queue with the row y and the
-   frame number.
+1. Every allocated label L with seen_prev, not seen_cur and not linked is closed, in
+   ascending label order: it is marked closing and sent to the feature unit's queue
+   with the row y and the frame number.
 2. Labels that are absorbed and not carried, and labels in keep, are freed. Freeing
    a label clears all its state bits, seen_cur included, so that a label that
    survived a merge and was absorbed later in the same row never closes.
@@ -330,7 +335,7 @@ of the next row is taken until the row end is complete. Section 12.1 gives how t
 cycles of a row are counted.
 
 At FRAME_END, after the last ROW_END, every label with seen_prev that is not linked
-is closed with the frame-end flag set, every linked label is freed, and keep,
+is closed with the frame-end flag set, in ascending label order, every linked label is freed, and keep,
 seen_prev and both row buffers are cleared. A closed label is freed when the bank
 has read its record for the feature unit.
 
@@ -650,7 +655,7 @@ BIST_REFUSED   BIST start while not in software reset  BIST does not start
 
 A dropped run is not written into the row buffer and gives no bank operation.
 ROW_OVF is raised once for a row, LABEL_OVF once for each dropped run and
-DSC_STALL once for each wait.
+DSC_STALL once for each close that waits for the queue.
 
 11 Memory BIST
 ==============
@@ -658,7 +663,8 @@ DSC_STALL once for each wait.
 mbist runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 down r0) on all 13 macros at once through their BIST ports, with all-zero and
 all-one words. A BIST start (CTRL.BIST_START) is accepted only while CORE_RST and
-PIX_RST are both 1, and otherwise sets BIST_REFUSED. mbist holds A_MEN and
+PIX_RST are both 1, also when the same write sets them, and otherwise sets
+BIST_REFUSED. A write to CTRL while BIST runs does not stop it. mbist holds A_MEN and
 A_BIST_MEN low for one cycle on each side of every change of A_BIST_EN. Each macro
 compares its own read data locally and returns one fail flag. When the test ends,
 BIST_DONE is set, the fail flags are in BIST_FAIL, and irq is raised if enabled. The
@@ -692,8 +698,8 @@ more, for 890 cycles, or 619 pixels. The FIFO holds 64 x 16 = 1024 pixels.
 
 For each line the labeler counts the core cycles from the first token it takes to
 the swap, leaving out cycles in which no token is offered and its pipeline is
-empty. LINE_CYCLES holds the largest count since it was last written. The limit is
-2012.
+empty. LINE_CYCLES holds the largest count since it was last written. The count
+holds at 65,535. The limit is 2012.
 
 The count is held to the cycle model of the reference model. For each line the
 model gives the bank cycles B, in which every RUN, NEW and MERGE operation of the
@@ -715,7 +721,8 @@ take no bank slot and leave room in the close queue.
 ==================  ==========================================================
 Count               Line
 ==================  ==========================================================
-6 + C + 2 G         No runs, with C closes in G groups of 32 labels
+6                   No runs and no close
+7 + C + G           No runs, with C >= 1 closes in G groups of 32 labels
 B + 7               One run, which ends at the line's last pixel and lies over
                     at most one previous run, and no close
 B + 9               One run, which ends at the line's last pixel and lies over

@@ -216,3 +216,22 @@ The row bfe_chip:mutants:all must therefore leave the pending list. The bench
 runs take 45.5 s together, over the 40 s that the sign-off advises, because the
 spi run now plays tb_lines. Not run here: gatesim, which repeats the bench on
 the netlists, and the rest of the sign-off.
+
+5 Draw of the FRAME_BUSY Correction, 2026-12-27
+===============================================
+
+The corrected RTL (FRAME_BUSY Correction Runs) moved the draw by one mutant over
+all modules. The whole sign-off of release 1.0.1, FS3, caught 26 of 30 and 18 of
+20. Its survivors were the five of section 3 and one more:
+
+.. code-block:: text
+
+   17,all,survived,,"rtl/labeler.sv:737: u_core.u_labeler.accept stuck at 0 in 'frame_busy <= 1'b1;', ..."
+
+With it FRAME_BUSY falls when the labeler takes the FRAME_END token, before the
+frame is complete, which a user can read. The errors run gained a case that
+holds a frame end on a full close queue and reads STATUS and FRAME_COUNT there
+(commit f82dcdd). ``signoff run signoff/bfe_chip.toml --only
+bench,gatesim,coverage,mutants`` then caught 27 of 30 and 18 of 20, with
+mutant 17 caught by the errors run. The five survivors of section 3 stand, and
+the figures of every level are in FRAME_BUSY Correction Runs, section 6.

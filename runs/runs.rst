@@ -62,6 +62,16 @@ D4    566ef4d             ECO        +0.374    0.000     +0.082     0         0 
 D5    566ef4d + option    ECO        +0.374    0.000     +0.082     0         0    68,333  1,651,790     Ten-Direction Derivative Runs
 D6    95a2275             ECO        +0.373    0.000     +0.086     0         0    68,333  1,639,546     Ten-Direction Derivative Runs
 DS2   95a2275             sign-off   +0.411    0.000     +0.086     0         0    68,333  1,639,546     Ten-Direction Derivative Runs
+F1    83710e2             ECO        +0.212    0.000     +0.093     0         0    64,806  not recorded  FRAME_BUSY Correction Runs
+FS1   83710e2             sign-off   n/a       n/a       n/a        0         0    64,806  not recorded  FRAME_BUSY Correction Runs
+F2    7a40bd1             ECO        +0.308    0.000     +0.089     0         0    64,806  1,626,751     FRAME_BUSY Correction Runs
+F3    7a40bd1             change     not run   not run   not run    0         0    64,979  1,626,751     FRAME_BUSY Correction Runs
+F4    83710e2             ECO        +0.286    0.000     +0.096     0         0    64,979  1,557,189     FRAME_BUSY Correction Runs
+F5    83710e2             ECO        +0.286    0.000     +0.086     0         0    68,450  1,628,937     FRAME_BUSY Correction Runs
+FS2   83710e2             sign-off   +0.432    0.000     +0.090     0         0    68,450  1,628,937     FRAME_BUSY Correction Runs
+FS3   7a40bd1             sign-off   +0.360    0.000     +0.091     0         0    64,806  1,626,751     FRAME_BUSY Correction Runs
+FS4   7a40bd1             sign-off   +0.360    0.000     +0.046     0         0    64,979  1,626,751     FRAME_BUSY Correction Runs
+FS5   83710e2             sign-off   +0.326    0.000     +0.100     0         0    64,979  1,557,189     FRAME_BUSY Correction Runs
 ====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  =============================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -124,3 +134,12 @@ first run on the derived outline. D5 and D6 try two options of the routing
 stage's setup repair, and D6's is kept. DS2 is the whole sign-off of D6, with
 the worst slacks over every mode and corner; a whole sign-off of D4 (DS1) was
 stopped for it after 26 checks had passed.
+F1 to F5 are the levels laid out again from the RTL in which STATUS.FRAME_BUSY
+covers a frame that the run encoder holds (FRAME_BUSY Correction Runs). Their
+slacks are the flow's own after its ECO stage; F3, the spare-cell change of
+release 1.1 on F2's database, runs no timing of its own. F1 is release 1.0's
+level, whose sign-off FS1 failed a clock-pin edge at the divider and was
+stopped; F2 is F1 from the tree stage with the divider's clock through a
+buffer. FS2 to FS5 are the whole sign-offs with the release bars, with the
+worst slacks over every mode and corner: FS2 of the derivative (F5), FS3 of
+release 1.0.1 (F2), FS4 of release 1.1.1 (F3) and FS5 of release 2.0.1 (F4).

@@ -812,8 +812,8 @@ Run R7 was built on the outline that the floorplan then derived from the
 synthesized cells, a core of 2,435.04 x 2,438.10 um in a die of 3,176 x 3,179 um,
 at 58.1% utilization. From run R8 on the layout is built on the outline above.
 Cells added or removed after the freeze move the figure: the hold cells fell
-from 10,007 in R7 to 5,106 in R13, whose cells and macros fill 51.98% of the
-core less the keep-out. The own utilization check therefore holds the routed
+from 10,007 in R7 to 5,106 in R13, and are 6,277 in run F2 of release 1.0.1,
+whose cells and macros fill 52.33% of the core less the keep-out. The own utilization check therefore holds the routed
 design within 3 points of 53%, a change of about 190,000 um2 of cells, and the
 placed design, which comes before the spares, trees and hold cells, from 6
 points below to 1 point above.
@@ -931,7 +931,8 @@ edge.
 The layout flow repairs hold to 0.05 ns beyond the 50 ps uncertainty in every
 mode and corner. Run R7 was repaired to 0.15 ns in the functional and BIST modes
 and met hold at sign-off by 0.115 ns at worst, so the larger margin bought
-nothing that the sign-off needed; run R13, at 0.05 ns, met it by 0.070 ns. The
+nothing that the sign-off needed; runs R13 and F2, at 0.05 ns, met it by
+0.070 and 0.091 ns. The
 SRAM clock pins run 0.6 ns ahead of the registers' mean, which gives the SRAM
 inputs' hold of 0.3 to 0.4 ns at the fast corner without delay cells on most of
 them.

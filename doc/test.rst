@@ -19,14 +19,15 @@ set and no fault coverage exist for the chip. The checks below are simulations
 of the routed netlist that show that the chains shift, that they capture what
 the RTL computes, and that the BIST finds a memory fault.
 
-All figures of this note are from run R13, the final layout, built by the flow
-of commit 38fcef1 (routed netlist ``build/r13/pnr/10_eco.v`` and its DEF,
-database and extraction). They were simulated on 2026-12-25 by the own checks
-that ``make signoff`` runs after the sign-off, whose output ends
-``build/signoff_r13.log``. The release run REL, a clean checkout of release 1.0
-(commit 86a033d), rebuilt the same routed netlist byte for byte, and its
-``make signoff`` ran the same checks on it with the same results (Run REL:
-Sign-off of Release 1.0, section 4).
+The figures of this note are from run R13, release 1.0's layout, built by the
+flow of commit 38fcef1 (routed netlist ``build/r13/pnr/10_eco.v`` and its DEF,
+database and extraction), and simulated on 2026-12-25 by the own checks that
+``make signoff`` runs after the sign-off. Release 1.0.1's layout, run F2 of
+commit 7a40bd1, passed the same checks on 2026-12-27 (``make own-checks``):
+its 8 chains of 1,696 or 1,697 flip-flops shift, 108,576 captures of 13,572
+registers match the RTL, the timed runs at both corners pass, 0 of 20 outputs
+are unknown after reset, and the BIST run passes and flags a stuck macro bit
+(Appenzell-BFE Tape-out Checklist, section 6).
 
 1.1 Conditions
 --------------

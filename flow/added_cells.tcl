@@ -476,7 +476,7 @@ proc cell_kind {name master stage} {
     if {[string match clkbuf_* $name]} {
         return [list "clock tree" buffers]
     }
-    if {[string match clone_* $name]} {
+    if {[string match clone_* $name] || [regexp {\.u_cell_copy\d+$} $name]} {
         return [list "clock tree" "gate copies"]
     }
     lassign [numbered $name] stem number

@@ -10,6 +10,9 @@ SPARE_CELLS       := sg13g2_sdfrbpq_1 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 
 SPARE_TIE_CELL    := sg13g2_tielo
 SPARE_REACH       := 150
 SPARE_FLOP_CLOCKED := 1
+# Releases 1.0.1, 1.1.1 and 2.0.1 keep the sampling by row piece that placed
+# their groups; see spare_reach in flow/spare_map.tcl.
+SPARE_SAMPLE_BY   := piece
 
 # ------------------------------------------------------------------------------
 # Clock trees

@@ -21,6 +21,12 @@ SPINE_WIDTH       := 180
 EAST_MARGIN       := 60
 
 # ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+# Every piece of the rows is sampled, those east of the strips included.
+SPARE_SAMPLE_BY   := row
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 # Gates whose registers spread over more than 800 um (half perimeter) are

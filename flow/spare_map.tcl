@@ -14,23 +14,43 @@ proc spare_groups {} {
 }
 
 # Farthest point of the logic area from the centre of any spare group, sampled
-# every few microns along every third row.
+# every few microns and at the end of every piece of every third row. With
+# SPARE_SAMPLE_BY set to piece, every third row piece in database order is
+# taken instead. That never reaches the east pieces of rows cut into three,
+# but the released levels placed their groups by it, and it keeps their
+# databases.
 proc spare_reach {centres step {narrowest 0.0}} {
     set bucket 100.0
     foreach centre $centres {
         lassign $centre x y
         dict lappend buckets "[expr {int($x / $bucket)}] [expr {int($y / $bucket)}]" $centre
     }
+    set block [ord::get_db_block]
+    set bottom [microns [[$block getCoreArea] yMin]]
+    set first  [[lindex [$block getRows] 0] getBBox]
+    set height [expr {[microns [$first yMax]] - [microns [$first yMin]]}]
     set worst 0.0
     set where {}
     set index 0
     foreach row [logic_rows $narrowest] {
-        if {[incr index] % 3} {
+        lassign $row x1 y1 x2 y2
+        if {$::env(SPARE_SAMPLE_BY) eq "piece"} {
+            set index [expr {$index + 1}]
+        } else {
+            set index [expr {int(round(($y1 - $bottom) / $height)) + 1}]
+        }
+        if {$index % 3} {
             continue
         }
-        lassign $row x1 y1 x2 y2
         set y [expr {($y1 + $y2) / 2}]
+        set samples {}
         for {set x $x1} {$x <= $x2} {set x [expr {$x + $step}]} {
+            lappend samples $x
+        }
+        if {$::env(SPARE_SAMPLE_BY) ne "piece" && [lindex $samples end] < $x2} {
+            lappend samples $x2
+        }
+        foreach x $samples {
             set bx [expr {int($x / $bucket)}]
             set by [expr {int($y / $bucket)}]
             set near 1e9

@@ -75,15 +75,15 @@ $(ECO1_EDITS): $(ECO1_DIR)/map.sum
 # ------------------------------------------------------------------------------
 # Edits and routing on the release's final database
 # ------------------------------------------------------------------------------
-$(ECO1_DIR)/route.sum: $(ECO1_EDITS) $(STAGE_DIR)/10_eco.odb flow/eco1.tcl $(PNR_COMMON) flow/backend.mk \
+$(ECO1_DIR)/route.sum: $(ECO1_EDITS) $(STAGE_DIR)/10_eco.odb flow/metal_eco.tcl $(PNR_COMMON) flow/backend.mk \
                        flow/spare_map.tcl FORCE
 	$(stamp_on_hash)
 
 $(ECO1_STAGE)/11_eco1.odb: $(ECO1_DIR)/route.sum
 	@mkdir -p $(ECO1_STAGE) $(ECO1_REPORTS) $(ECO1_FLOW)/logs
 	@start=$$(date +%s); \
-	ECO_START=$(STAGE_DIR)/10_eco.odb ECO_EDITS=$(ECO1_EDITS) STAGE_DIR=$(ECO1_STAGE) REPORT_DIR=$(ECO1_REPORTS) \
-	    $(call run_pnr,flow/eco1.tcl,$(ECO1_FLOW)/logs/11_eco1.log) \
+	ECO_NAME=eco1 ECO_START=$(STAGE_DIR)/10_eco.odb ECO_EDITS=$(ECO1_EDITS) STAGE_DIR=$(ECO1_STAGE) REPORT_DIR=$(ECO1_REPORTS) \
+	    $(call run_pnr,flow/metal_eco.tcl,$(ECO1_FLOW)/logs/11_eco1.log) \
 	    || { tail -20 $(ECO1_FLOW)/logs/11_eco1.log; rm -f $@; exit 1; }; \
 	echo "stage 11_eco1 $$(( $$(date +%s) - start )) s"
 	@grep "^eco1:" $(ECO1_FLOW)/logs/11_eco1.log

@@ -433,6 +433,7 @@ class Patch:
         self.places = places
         self.target = target
         self.new_values = new_values
+        self.prefix = "eco"
         self.gates = []
         self.added_loads = defaultdict(int)
         self.index = defaultdict(list)
@@ -606,7 +607,7 @@ class Patch:
 
     def add_gate(self, kind, inputs, word):
         index = len(self.gates)
-        self.gates.append({"kind": kind, "inputs": inputs, "net": f"eco1_net_{index}", "loads": []})
+        self.gates.append({"kind": kind, "inputs": inputs, "net": f"{self.prefix}_net_{index}", "loads": []})
         for position, source in enumerate(inputs):
             if source[0] == "gate":
                 self.gates[source[1]]["loads"].append(("gate", index, position))
@@ -715,6 +716,7 @@ def main():
     parser.add_argument("--edits", required=True, help="Tcl edits for the layout")
     parser.add_argument("--report", required=True)
     parser.add_argument("--renamed", help="file of spare cells that now hold a register, as CELL<tab>REGISTER")
+    parser.add_argument("--prefix", default="eco1", help="name of the change, which starts the names of its nets")
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -779,6 +781,7 @@ def main():
     points = [places[name] for name in changed if name in places]
     target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     patch = Patch(old, new, old_values, new_values, cells, places, target)
+    patch.prefix = args.prefix
     patch.new_registers = set(added)
     spares = read_spares(args.spares)
     used = set()

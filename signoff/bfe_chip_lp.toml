@@ -197,7 +197,7 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 # ------------------------------------------------------------------------------
 [[fault]]
 name    = "cell_in_keepout"
-build   = "python3 tests/faults/cell_in_keepout.py $build/lp/flow/pnr/5_place.def"
-command = "python3 scripts/check_floorplan.py $build/lp/flow/pnr/5_place.def"
+build   = "python3 tests/faults/cell_in_keepout.py $build/lp/base/flow/pnr/5_place.def"
+command = "python3 scripts/check_floorplan.py $build/lp/base/flow/pnr/5_place.def"
 says    = "lies in it"
-needs   = ["$build/lp/flow/pnr/5_place.def"]
+needs   = ["$build/lp/base/flow/pnr/5_place.def"]

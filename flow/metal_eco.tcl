@@ -1,10 +1,11 @@
 # ==============================================================================
-# eco1.tcl : frame-done change on spare cells, metal only
+# metal_eco.tcl : logic change on spare cells, metal only
 # ==============================================================================
 
 source flow/common.tcl
 source flow/spare_map.tcl
 
+set eco $::env(ECO_NAME)
 read_db $::env(ECO_START)
 read_libraries
 set block [ord::get_db_block]
@@ -32,7 +33,7 @@ proc find_inst {name} {
         set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
     }
     if {$inst eq "NULL"} {
-        error "eco1: no cell $name"
+        error "$::eco: no cell $name"
     }
     return $inst
 }
@@ -43,14 +44,14 @@ proc find_net {name} {
         set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
     }
     if {$net eq "NULL"} {
-        error "eco1: no net $name"
+        error "$::eco: no net $name"
     }
     return $net
 }
 
 proc create_net {name} {
     if {[[ord::get_db_block] findNet $name] ne "NULL"} {
-        error "eco1: net $name exists"
+        error "$::eco: net $name exists"
     }
     odb::dbNet_create [ord::get_db_block] $name
 }
@@ -93,7 +94,7 @@ dict for {name net} $touched {
     incr rerouted
 }
 global_route -end_incremental
-puts "eco1: [dict size $touched] nets with changed pins, $rerouted to route again"
+puts "$eco: [dict size $touched] nets with changed pins, $rerouted to route again"
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -109,22 +110,22 @@ foreach net [$block getNets] {
     }
 }
 detailed_route \
-    -output_drc      $report_dir/eco1_drc.rpt \
+    -output_drc      $report_dir/${eco}_drc.rpt \
     -droute_end_iter $::env(ROUTE_END_ITER) \
     -bridge_antennas \
     -first_nets      $held \
     -verbose         1
-puts "eco1: [llength $held] nets held while routing"
+puts "$eco: [llength $held] nets held while routing"
 check_placement -verbose
-set antennas [check_antennas -report_file $report_dir/eco1_antenna.rpt]
-drt::check_drc -output_file $report_dir/eco1_drc_final.rpt
+set antennas [check_antennas -report_file $report_dir/${eco}_antenna.rpt]
+drt::check_drc -output_file $report_dir/${eco}_drc_final.rpt
 set drc 0
-if {[file exists $report_dir/eco1_drc_final.rpt]} {
-    set channel [open $report_dir/eco1_drc_final.rpt]
+if {[file exists $report_dir/${eco}_drc_final.rpt]} {
+    set channel [open $report_dir/${eco}_drc_final.rpt]
     set drc [regexp -all -line {^violation type} [read $channel]]
     close $channel
 }
-puts "eco1: $drc routing violations, $antennas antenna violations"
+puts "$eco: $drc routing violations, $antennas antenna violations"
 
 # ------------------------------------------------------------------------------
 # Cells unchanged
@@ -133,19 +134,19 @@ set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name]} {
-        puts "eco1: cell $name added"
+        puts "$eco: cell $name added"
         incr moved
     } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        puts "eco1: cell $name changed"
+        puts "$eco: cell $name changed"
         incr moved
     }
 }
 if {$moved || [llength [$block getInsts]] != [dict size $cells_before]} {
-    error "eco1: cells were added, removed, moved or resized"
+    error "$eco: cells were added, removed, moved or resized"
 }
 
 # Touched nets and their routed length
-set channel [open $report_dir/eco1_nets.rpt w]
+set channel [open $report_dir/${eco}_nets.rpt w]
 puts $channel [format "%-44s %8s" net length_um]
 dict for {name net} $touched {
     set length 0.0
@@ -157,11 +158,11 @@ dict for {name net} $touched {
 close $channel
 
 extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(STAGE_DIR)/11_eco1.spef
-save_stage 11_eco1
+write_spef $::env(STAGE_DIR)/11_$eco.spef
+save_stage 11_$eco
 write_verilog -remove_cells [concat $::env(BONDPAD_CELL) sg13g2_Corner $::env(IO_FILLERS) \
                                  $::env(FILL_CELLS) $::env(DECAP_CELLS) $::env(ANTENNA_DIODE)] \
-    $::env(STAGE_DIR)/11_eco1.v
+    $::env(STAGE_DIR)/11_$eco.v
 lassign [write_spare_map $report_dir/spares.csv] groups count centres
-puts "eco1: $groups spare groups, $count cells"
-puts "eco1: total [expr {[clock seconds] - $start}] s"
+puts "$eco: $groups spare groups, $count cells"
+puts "$eco: total [expr {[clock seconds] - $start}] s"

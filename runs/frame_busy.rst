@@ -268,14 +268,14 @@ took 20 to 30 min at 6 jobs, two side by side.
 7 Not Done
 ==========
 
-* No release run from a clean checkout was made of the new layouts, and the log
-  with four verdicts that ``make signoff`` gives was not seen. Each level ran
-  through its own targets in one build, and the sign-offs ran by the commands
-  of those targets.
-* ``runs/signoff.csv`` still holds the figures of the earlier layouts. The
-  runs with the release bars compare with it and do not write it, and no run
-  with ``--record`` was made.
+The following were not done in these runs. FRAME_BUSY Correction: Closure
+Runs takes up all but the hold cells at release 1.0.1's port.
+
+* No release run from a clean checkout was made of the new layouts.
+* ``runs/signoff.csv`` still held the figures of the earlier layouts. The
+  runs with the release bars compare with it and do not write it.
 * The kit's extra DRC rules did not run on F3 and F5.
 * The hold cells at release 1.0.1's descriptor port rose from 799 to 2,182, and
   the cause was not traced.
-* The derivative's spare reach is not mended (section 5).
+* The derivative's spare reach was not mended (section 5), and release 2.0.1's
+  insertion was 108 ps above release 2.0's.

@@ -72,6 +72,10 @@ FS2   83710e2             sign-off   +0.432    0.000     +0.090     0         0 
 FS3   7a40bd1             sign-off   +0.360    0.000     +0.091     0         0    64,806  1,626,751     FRAME_BUSY Correction Runs
 FS4   7a40bd1             sign-off   +0.360    0.000     +0.046     0         0    64,979  1,626,751     FRAME_BUSY Correction Runs
 FS5   83710e2             sign-off   +0.326    0.000     +0.100     0         0    64,979  1,557,189     FRAME_BUSY Correction Runs
+F6    F4 + option         ECO        +0.135    0.000     +0.091     0         0    64,979  not recorded  FRAME_BUSY Correction: Closure Runs
+F7    9e9acc3             ECO        +0.300    0.000     +0.093     0         0    68,450  1,657,598     FRAME_BUSY Correction: Closure Runs
+F8    4c2364c             change     not run   not run   not run    0         0    64,979  1,567,173     FRAME_BUSY Correction: Closure Runs
+REL5  02c6fae             sign-off   +0.320    0.000     +0.088     0         0    64,979  1,567,173     FRAME_BUSY Correction: Closure Runs
 ====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  =============================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -143,3 +147,11 @@ stopped; F2 is F1 from the tree stage with the divider's clock through a
 buffer. FS2 to FS5 are the whole sign-offs with the release bars, with the
 worst slacks over every mode and corner: FS2 of the derivative (F5), FS3 of
 release 1.0.1 (F2), FS4 of release 1.1.1 (F3) and FS5 of release 2.0.1 (F4).
+F6 to F8 and REL5 follow them (FRAME_BUSY Correction: Closure Runs). F6 is F4
+from the tree stage with copies of the far-spread clock gates, in a scratch
+copy, and was dropped. F7 is the derivative laid out again with its spares
+sampled on every row piece. F8 is release 2.0.1, release 2.0's layout with the
+FRAME_BUSY correction made on spare cells as engineering change 2; like F3 it
+runs no timing of its own. REL5 is the release run of all four levels from a
+clean checkout of commit 02c6fae, and its row gives release 2.0.1's figures;
+the others are in the record.

@@ -20,23 +20,24 @@ The figures are those of run F2, release 1.0.1: the RTL in which FRAME_BUSY
 covers a frame that the run encoder holds, laid out on the outline frozen at
 RTL freeze (die 3,289 x 3,289 um, core 2,547.84 x 2,547.72 um at (370.56,
 370.44) um) by the flow of commit 7a40bd1 (FRAME_BUSY Correction Runs). The
-figures of its whole sign-off FS3 are taken from its report
-(``build/signoff_run/report.json``), those of the own checks from the run of
-``make own-checks`` that followed it, and those of the hand-off from the views
-in ``handoff/``, which ``make handoff HANDOFF_RUN=F2`` wrote. FS3 ran with the
-release bars and ended::
+release run REL5, ``make signoff`` with the release bars on a clean checkout of
+commit 02c6fae, rebuilt F2's final DEF byte for byte and signed it off
+(FRAME_BUSY Correction: Closure Runs, section 5). The sign-off's figures are
+taken from REL5's report, which gave the same figures as the earlier whole
+sign-off FS3 of F2, those of the own checks from the run of ``make own-checks``
+in REL5, and those of the hand-off from the views in ``handoff/``, which ``make
+handoff HANDOFF_RUN=F2`` wrote. The level's sign-off in REL5 ended::
 
-    PASS  drc          3 of 3 items passed, 2051 s
+    PASS  drc          3 of 3 items passed, 2152 s
     SIGNOFF PASS bfe_chip: 31 passed; not applicable: frozen, rebuilt, levels
 
 Every check passed or had nothing to judge, and ``signoff/pending`` holds no
 row that the sign-off takes. With the release bars the drc check ran 591 rules,
-the kit's main rules and density; a run of the drc check alone then passed all
-863 rules, the kit's extra rules included, on F2's merged GDS.
-Every own check passed, each fault failing as it must. No release run from a
-clean checkout has been made of release 1.0.1. Release 1.0 (commit 86a033d,
-run R13) was judged against the same rows (FRAME_BUSY Correction Runs names
-its records).
+the kit's main rules and density; a run of the drc check alone passed all 863
+rules, the kit's extra rules included, on F2's merged GDS. Every own check
+passed, each fault failing as it must. Release 1.0 (commit 86a033d, run R13)
+was judged against the same rows (FRAME_BUSY Correction Runs names its
+records).
 
 2 Function and Throughput
 =========================
@@ -206,10 +207,9 @@ Every fault target of the own checks failed its check as it must.
 7 Further Open Items
 ====================
 
-``signoff/pending`` holds no row for the level. On F2 the mutant check of FS3
-caught 26 of 30 mutants (86.7%, bar 85%) and 18 of 20 control mutants, and the
-size check passed on 60,631 cells. With the bench case added after FS3 it
-caught 27 of 30 (Mutant Check: Survivors, section 5). The following items are not covered by a passing check.
+``signoff/pending`` holds no row for the level. In REL5 the mutant check caught
+27 of 30 mutants (90%, bar 85%) and 18 of 20 control mutants, and the size check
+passed on 60,631 cells (Mutant Check: Survivors, section 5). The following items are not covered by a passing check.
 
 =============================  ==================================================  ============
 Item                           Figure                                              State
@@ -229,8 +229,9 @@ ATPG                           no pattern set and no fault coverage             
 
 Release 1.1.1 is the metal-only change of level ``bfe_chip_eco1`` on release
 1.0.1's final database (Engineering Change 1), run F3. Its rows are given in the
-following table, from its whole sign-off FS4 with the release bars and the own
-checks that followed (FRAME_BUSY Correction Runs, sections 3 to 5).
+following table, from its sign-off in REL5 with the release bars and the own
+checks that followed (FRAME_BUSY Correction Runs, sections 3 to 5; FRAME_BUSY
+Correction: Closure Runs, section 5).
 
 ============  ========================  ====================================  ====================  ======
 Target        Check                     Figure                                Excerpt               State
@@ -244,7 +245,7 @@ Frozen        sign-off frozen and       base layers, ports, pins, pin order,  FR
 Equivalence   sign-off equiv and rtl    the change's netlist proved equal to  report.json           met
                                         the resynthesized patched RTL
 Function      sign-off bench, gatesim,  12 runs pass on the patched RTL and   report.json           met
-              mutants, coverage,        both netlists; mutants 26 of 30, 18
+              mutants, coverage,        both netlists; mutants 27 of 30, 18
               faults                    of 20; 4 planted faults in the new
                                         logic caught
 Spares used   spare map; own spare      15 cells of 7 groups; 146.1 um to     handoff/1.1/          met
@@ -258,36 +259,50 @@ Timing        sign-off slack, clocks,   every mode and corner as in release   ru
               electrical                1.0.1 within 1 ps, but scan hold at
                                         the fast corner, +0.046 ns on a new
                                         path
+DRC, extra    drc check alone, all      not run to its end: stopped by the    FRAME_BUSY            open
+rules         863 rules                 kernel for memory after about 9,300   Correction: Closure
+                                        s, with no marker from the main       Runs, section 4
+                                        rules
 ============  ========================  ====================================  ====================  ======
 
 9 Low-Power Implementation (Release 2.0.1)
 ==========================================
 
 The low-power level ``bfe_chip_lp`` is judged against every target of release
-1.0.1 and the goal of at most 70.0 mW on the workload. Its figures come from run
-F4, the layout of the committed settings on the corrected RTL, its whole
-sign-off FS5 with the release bars, and the own checks that followed
-(FRAME_BUSY Correction Runs, sections 3 to 5).
+1.0.1 and the goal of at most 70.0 mW on the workload. Its layout is run F8,
+release 2.0's layout with the FRAME_BUSY correction made on its spare cells
+(FRAME_BUSY Correction: Closure Runs, section 3). Its figures come from its
+sign-off in REL5 with the release bars and the own checks that followed.
 
 =============  ========================  ====================================  ====================  =======
 Target         Check                     Figure                                Excerpt               State
 =============  ========================  ====================================  ====================  =======
-Power          sign-off power and goal   67.692 mW on the workload (goal       report.json           met
-                                         70.0 mW; release 1.1.1 75.76 mW)
+Power          sign-off power and goal   66.692 mW on the workload (goal       report.json;          met
+                                         70.0 mW; release 1.1.1 75.76 mW)      handoff/2.0/power
+                                                                               .txt
 Drop-in        sign-off frozen; own      ports, pins, pin order, outline and   report.json;          met
                floorplan check against   TopVia1 to TopMetal2 as release       make signoff-lp
                release 1.0.1             1.0.1; 13 macros at its places
-Timing         sign-off slack, clocks,   setup +0.326 ns, hold +0.100 ns,      runs/fs5_paths.txt    met
-               electrical, corners       every mode and corner
-Clock tree     own clock tree check      insertion 3.427 ns (3.0), skew        make own-checks-lp    not met
-                                         0.474 and 0.287 ns (0.25); slew
+Change         sign-off equiv and rtl;   10 spare gates of 6 groups, 26 nets   FRAME_BUSY            met
+               metal-only stage          routed again, no cell added, moved    Correction: Closure
+                                         or resized; the changed netlist       Runs, section 3
+                                         proved equal to the corrected RTL's
+Timing         sign-off slack, clocks,   setup +0.320 ns, hold +0.088 ns,      runs/rel5_lp_paths    met
+               electrical, corners       every mode and corner                 .txt
+Clock tree     own clock tree check      insertion 3.319 ns (3.0), skew        make own-checks-lp    not met
+                                         0.481 and 0.363 ns (0.25); slew
                                          within the Liberty at every corner
-Hold cells     added-cell record         3,320 outside the descriptor port     make added-cells      not met
-                                         (aim about 2,150), 331 at the port
+Hold cells     added-cell record         3,606 outside the descriptor port     make added-cells      not met
+                                         (aim about 2,150), 197 at the port
+Spares         own spare reach with      148.0 um to the nearest of 261        make own-checks-lp    met
+               the used groups left out  whole groups (limit 150 um)
+DRC, extra     drc check alone, all      not ended when this list was written  FRAME_BUSY            open   
+rules          863 rules                                                       Correction: Closure
+                                                                               Runs, section 4
 Whole          sign-off, all checks;     SIGNOFF PASS, 32 passed; every own    FRAME_BUSY            met
-sign-off       own checks                check passes but the clock tree's     Correction Runs,
-                                                                               section 4
-Release run    make signoff with the     not made for release 2.0.1            none                  not run
-               release bars, clean
-               checkout, all levels
+sign-off       own checks                check passes but the clock tree's     Correction: Closure
+                                                                               Runs, section 5
+Release run    make signoff with the     REL5, commit 02c6fae, every level     FRAME_BUSY            met
+               release bars, clean       signed off                            Correction: Closure
+               checkout, all levels                                            Runs, section 5
 =============  ========================  ====================================  ====================  =======

@@ -11,20 +11,23 @@ Appenzell-BFE Release 1.0.1, 1.1.1 and 2.0.1 Notes
 ==========
 
 Releases 1.0.1, 1.1.1 and 2.0.1 correct STATUS.FRAME_BUSY in releases 1.0,
-1.1 and 2.0, and replace them. Each is laid out again from the corrected RTL
-with the scripts of its level, and each passed the whole sign-off with the
-release bars in the functional, scan and BIST modes (FRAME_BUSY Correction
-Runs). The following table gives the releases.
+1.1 and 2.0, and replace them. Release 1.0.1 is laid out again from the
+corrected RTL, release 1.1.1 is release 1.1's metal-only change made on
+release 1.0.1, and release 2.0.1 is the correction made as a metal-only change
+on release 2.0's layout. The release run REL5 built every level from a clean
+checkout of commit 02c6fae with ``make signoff`` and the release bars, in the
+functional, scan and BIST modes (FRAME_BUSY Correction: Closure Runs, section
+5). The following table gives the releases.
 
-=======  ==================  ======  ==========  ========  ==================
-Release  Level               Layout  Sign-off    Duration  Replaces
-=======  ==================  ======  ==========  ========  ==================
-1.0.1    ``bfe_chip``        F2      FS3         58 min    1.0 (86a033d)
-1.1.1    ``bfe_chip_eco1``   F3      FS4         54 min    1.1 (b3ff213)
-2.0.1    ``bfe_chip_lp``     F4      FS5         50 min    2.0 (227d6c0)
-=======  ==================  ======  ==========  ========  ==================
+=======  ==================  ======  ===============  ==================
+Release  Level               Layout  REL5 sign-off    Replaces
+=======  ==================  ======  ===============  ==================
+1.0.1    ``bfe_chip``        F2      74 min, 31 pass  1.0 (86a033d)
+1.1.1    ``bfe_chip_eco1``   F3      65 min, 32 pass  1.1 (b3ff213)
+2.0.1    ``bfe_chip_lp``     F8      67 min, 32 pass  2.0 (227d6c0)
+=======  ==================  ======  ===============  ==================
 
-The layouts are those of commit 7a40bd1, and the sign-offs ended::
+The sign-offs of REL5 ended::
 
     SIGNOFF PASS bfe_chip: 31 passed; not applicable: frozen, rebuilt, levels
     SIGNOFF PASS bfe_chip_eco1: 32 passed; not applicable: rebuilt, levels
@@ -33,7 +36,10 @@ The layouts are those of commit 7a40bd1, and the sign-offs ended::
 Every own check of releases 1.0.1 and 1.1.1 passed, each fault failing as it
 must. Release 2.0.1 passed every own check but the clock tree check, which
 measures the tree against targets of its own (section 7). ``signoff/pending``
-holds no row that the sign-off takes.
+holds no row that the sign-off takes. The drc check alone without the release
+bars ran all 863 of the kit's rules, its extra rules included, with no marker on
+the merged GDS of release 1.0.1. On the GDS of releases 1.1.1 and 2.0.1 they
+have not run to their end (section 5).
 
 2 Changes
 =========
@@ -87,11 +93,12 @@ The releases hold the following.
 4 Figures
 =========
 
-The figures of release 1.0.1 are given in the following table. Slacks are the
-sign-off's, with the specification's derate and uncertainty.
+The figures of release 1.0.1 are given in the following table, from its
+sign-off in REL5. Slacks are the sign-off's, with the specification's derate
+and uncertainty.
 
 =================================  =================================================================
-Figure                             Run F2, sign-off FS3
+Figure                             Run F2, release run REL5
 =================================  =================================================================
 Setup, func and bist, slow         +0.360 ns at 115 MHz
 Setup, func, typical               +0.775 ns
@@ -109,7 +116,7 @@ Die, core                          3,289 x 3,289 um (10.82 mm2); core 2,547.84 x
 Utilization                        52.33% of the core less the keep-out (sign-off 51.34%)
 Cells                              64,769 synthesized; 1,626,751 um2 routed, fill and decap aside
 DRC, LVS, antenna                  0 markers of 591 rules; 26 of 26; 0 nets
-Mutants                            27 of 30, 18 of 20 (FS3: 26 of 30)
+Mutants                            27 of 30, 18 of 20
 Scan                               8 chains; 108,576 captures of 13,572 registers, 0 differ
 BIST                               passes; fails on an SRAM output held at 0
 =================================  =================================================================
@@ -121,9 +128,11 @@ The following limits are known. None is judged by a failing check, and the
 README's release sections name them too.
 
 * Under the release bars the drc check leaves out the kit's extra rules on a
-  design of this size. A run of the drc check alone passed all 863 rules on
-  the GDS of releases 1.0.1 and 2.0.1. They were not run on release 1.1.1's,
-  which differs from release 1.0.1's only in the signal metals of 41 nets.
+  design of this size. They have not run to their end on the GDS of releases
+  1.1.1 and 2.0.1: the run on release 1.1.1's was stopped for memory, and the
+  run on release 2.0.1's had not ended when these notes were written. The two
+  differ from releases 1.0.1 and 2.0, whose GDS passed all 863 rules, only in
+  the signal metals of 41 and 26 nets.
 * The extraction at the slow and fast corners is the nominal extraction with its
   capacitance scaled by 1.12 and 0.88; resistance stays nominal (Appenzell-BFE
   Hand-off, section 2).
@@ -142,8 +151,7 @@ README's release sections name them too.
   Added After Synthesis, section 7).
 * The power workload plays the image with the most bank cycles, but not the most
   merges or closings in a single line.
-* Mutants: 27 of 30 and 18 of 20 are caught with the bench of commit f82dcdd
-  (26 of 30 in release 1.0.1's whole sign-off, before its last case). None of
+* Mutants: 27 of 30 and 18 of 20 are caught in REL5. None of
   the five survivors changes an output; two of these claims are proved by
   k-induction in ``make ci``, the other three rest on reasoning (Mutant Check:
   Survivors, sections 3 and 5).
@@ -174,7 +182,7 @@ the 7 used groups left out.
 The release adds these items to those of release 1.0.1:
 
 * ``eco/eco1.patch``, the change's make include ``flow/eco1.mk``, its layout
-  stage ``flow/eco1.tcl``, the spare mapping ``scripts/eco_map.py``, and the
+  stage ``flow/metal_eco.tcl``, the spare mapping ``scripts/eco_map.py``, and the
   comparisons of nets (``scripts/eco_nets.py``) and GDS layers
   (``scripts/gds_compare.py --layers``), each seen to fail on a moved cell.
 * The sign-off configuration ``signoff/bfe_chip_eco1.toml`` with a frozen table
@@ -197,16 +205,21 @@ pads, and leaves the idle spare flip-flops unclocked. For a later change, a
 spare flip-flop must also be joined to a leaf of the core clock's tree, since
 its clock pin is tied low.
 
-Its layout is run F4, which draws 67.69 mW on the workload against release
-1.1.1's 75.76 mW, with +0.326 ns of setup and +0.100 ns of hold at worst. Its
-whole sign-off FS5 passed with the release bars (section 1), and every own
-check passed but the clock tree check. The pinout equals release 1.1.1's, and
-the text views of the hand-off are in ``handoff/2.0/``. A software-visible
-difference from release 1.1.1 is none.
+Its layout is run F8, release 2.0's layout with the correction made on its
+spare cells as engineering change 2: ``eco/eco2.patch`` holds the RTL diff,
+``make lp`` lays out release 2.0 with the diff taken back out, and the spare
+mapping and metal-only stage of release 1.1.1 make the change with 10 gates of
+6 spare groups. No cell is added, removed, moved or resized, and only the 26
+nets whose pins changed were routed again. It draws 66.69 mW on the workload
+against release 1.1.1's 75.76 mW, with +0.320 ns of setup and +0.088 ns of
+hold at worst. Its sign-off in REL5 passed with the release bars (section 1),
+and every own check passed but the clock tree check. The pinout equals release
+1.1.1's, and the text views of the hand-off are in ``handoff/2.0/``. A
+software-visible difference from release 1.1.1 is none.
 
 The known limits of release 1.0.1 stand. Release 2.0.1 adds these:
 
-* The core clock's insertion is 3.427 ns and its skew 0.474 ns at the slow
-  corner and 0.287 ns at the fast one, against targets of 3.0 and 0.25 ns.
-* The hold cells outside the descriptor port number 3,320, not the half of
+* The core clock's insertion is 3.319 ns and its skew 0.481 ns at the slow
+  corner and 0.363 ns at the fast one, against targets of 3.0 and 0.25 ns.
+* The hold cells outside the descriptor port number 3,606, not the half of
   release 1.1's 4,307 that was aimed at.

@@ -10,7 +10,7 @@ SPARE_CELLS       := sg13g2_sdfrbpq_1 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 
 SPARE_TIE_CELL    := sg13g2_tielo
 SPARE_REACH       := 150
 SPARE_FLOP_CLOCKED := 1
-# Releases 1.0.1, 1.1.1 and 2.0.1 keep the sampling by row piece that placed
+# Releases 1.0.1, 1.1.1 and 2.0.1 keep the placing measure, by row piece, that placed
 # their groups; see spare_reach in flow/spare_map.tcl.
 SPARE_SAMPLE_BY   := piece
 
@@ -57,6 +57,8 @@ SCAN_TESTER_INPUTS := pix_data* pix_lval pix_fval dsc_ready spi_mosi spi_csn sca
 # ------------------------------------------------------------------------------
 DECAP_CELLS       := sg13g2_decap_8 sg13g2_decap_4
 DECAP_WINDOW      := 100
+# Spots that the ECO stage tries in a window left without decap
+DECAP_MEND_TRIES  := 40
 FILL_CELLS        := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ------------------------------------------------------------------------------
@@ -119,7 +121,7 @@ $(BUILD)/8_fill.sum: $(STAGE_DIR)/7_cts.odb flow/fill.tcl $(BACKEND_TCL) FORCE
 $(BUILD)/9_route.sum: $(STAGE_DIR)/8_fill.odb flow/route.tcl $(FUNC_SDC) $(BACKEND_TCL) FORCE
 	$(stamp_on_hash)
 
-$(BUILD)/10_eco.sum: $(STAGE_DIR)/9_route.odb flow/eco.tcl $(FUNC_SDC) $(BACKEND_TCL) FORCE
+$(BUILD)/10_eco.sum: $(STAGE_DIR)/9_route.odb flow/eco.tcl flow/decap_windows.tcl $(FUNC_SDC) $(BACKEND_TCL) FORCE
 	$(stamp_on_hash)
 
 $(FINAL_DEF): $(STAGE_DIR)/10_eco.odb

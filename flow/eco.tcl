@@ -5,6 +5,7 @@
 source flow/stages.tcl
 source flow/spare_map.tcl
 source flow/scan_timing.tcl
+source flow/decap_windows.tcl
 open_corners 9_route
 read_built_constraints
 add_test_modes
@@ -151,6 +152,19 @@ detailed_route \
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# This is the last stage that moves cells: every window of the logic area
+# leaves it with decap.
+lassign [mend_decap_windows $report_dir/eco_decap.rpt] windows mended left
+if {$mended} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+}
+puts "eco: decap in [expr {$windows - $left}] of $windows windows, $mended of them mended here"
+if {$left} {
+    puts "eco: $left windows without decap, see $report_dir/eco_decap.rpt"
+}
 
 set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
 drt::check_drc -output_file $report_dir/eco_drc_final.rpt

@@ -14,12 +14,25 @@ proc spare_groups {} {
 }
 
 # Farthest point of the logic area from the centre of any spare group, sampled
-# every few microns and at the end of every piece of every third row. With
-# SPARE_SAMPLE_BY set to piece, every third row piece in database order is
-# taken instead. That never reaches the east pieces of rows cut into three,
-# but the released levels placed their groups by it, and it keeps their
-# databases.
-proc spare_reach {centres step {narrowest 0.0}} {
+# every few microns and at the end of every piece of every third row, with the
+# nearest centre of each sample found exactly. Every figure that the flow
+# reports or hands off is this measure.
+#
+# The spares stage places its groups by the measure that placed the released
+# levels' groups, which keeps their databases; placing set to 1 takes it. It
+# takes every third row piece in database order when SPARE_SAMPLE_BY is piece,
+# which never reaches the east pieces of rows cut into three, and its search
+# for the nearest centre stops one ring of buckets early, so it can give a
+# distance that is too long and add a group that the reach does not need, but
+# never one that is too short.
+proc spare_reach {centres step {narrowest 0.0} {placing 0}} {
+    if {$placing} {
+        set sample_by $::env(SPARE_SAMPLE_BY)
+        set stop 0
+    } else {
+        set sample_by row
+        set stop 1
+    }
     set bucket 100.0
     foreach centre $centres {
         lassign $centre x y
@@ -34,7 +47,7 @@ proc spare_reach {centres step {narrowest 0.0}} {
     set index 0
     foreach row [logic_rows $narrowest] {
         lassign $row x1 y1 x2 y2
-        if {$::env(SPARE_SAMPLE_BY) eq "piece"} {
+        if {$sample_by eq "piece"} {
             set index [expr {$index + 1}]
         } else {
             set index [expr {int(round(($y1 - $bottom) / $height)) + 1}]
@@ -47,14 +60,17 @@ proc spare_reach {centres step {narrowest 0.0}} {
         for {set x $x1} {$x <= $x2} {set x [expr {$x + $step}]} {
             lappend samples $x
         }
-        if {$::env(SPARE_SAMPLE_BY) ne "piece" && [lindex $samples end] < $x2} {
+        if {$sample_by ne "piece" && [lindex $samples end] < $x2} {
             lappend samples $x2
         }
         foreach x $samples {
             set bx [expr {int($x / $bucket)}]
             set by [expr {int($y / $bucket)}]
+            # A bucket of ring r lies more than r - 1 buckets from any point
+            # of the sample's own bucket, so the exact search ends once the
+            # nearest centre found is no farther than that.
             set near 1e9
-            for {set ring 0} {$ring < 30 && $near > $ring * $bucket} {incr ring} {
+            for {set ring 0} {$ring < 30 && $near > ($ring - $stop) * $bucket} {incr ring} {
                 for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
                     for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
                         if {max(abs($i - $bx), abs($j - $by)) != $ring || ![dict exists $buckets "$i $j"]} {

@@ -220,8 +220,8 @@ foreach point $points {
 # apart, since no group fits into them.
 while {1} {
     lassign [write_spare_map $report_dir/spares.csv] groups count centres
-    lassign [spare_reach $centres 10.0 $group_width] worst where
-    puts "spares: $groups groups, farthest point [format %.1f $worst] um at [format {%.1f %.1f} {*}$where]"
+    lassign [spare_reach $centres 10.0 $group_width 1] worst where
+    puts "spares: $groups groups, farthest point [format %.1f $worst] um at [format {%.1f %.1f} {*}$where] by the placing measure"
     if {$worst <= $::env(SPARE_REACH) - 10.0} {
         break
     }

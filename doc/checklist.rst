@@ -10,8 +10,10 @@ Appenzell-BFE Tape-out Checklist
 1 Scope
 =======
 
-``bfe_chip`` goes to tape-out as one signed-off flat block, with the views that
-Hand-off lists. Each target of the requirements has one row below, with the
+``bfe_chip`` goes to tape-out as one flat block, with the views that Hand-off
+lists. The design is not signed off: every level passes the sign-off command,
+but release 2.0.1's own clock tree check fails and three of its targets stay
+listed in ``signoff/pending`` (section 9). Each target of the requirements has one row below, with the
 check that judges it, the figure, the run and commit that made it, and the place
 where the report excerpt stands. A target that is not met is open, and
 its row in ``signoff/pending`` is named.
@@ -283,7 +285,7 @@ Power          sign-off power and goal   66.692 mW on the workload (goal       r
 Drop-in        sign-off frozen; own      ports, pins, pin order, outline and   report.json;          met
                floorplan check against   TopVia1 to TopMetal2 as release       make signoff-lp
                release 1.0.1             1.0.1; 13 macros at its places
-Change         sign-off equiv and rtl;   10 spare gates of 6 groups, 26 nets   FRAME_BUSY            met
+Change         sign-off equiv and rtl;   10 spare gates of 5 groups, 26 nets   FRAME_BUSY            met
                metal-only stage          routed again, no cell added, moved    Correction: Closure
                                          or resized; the changed netlist       Runs, section 3
                                          proved equal to the corrected RTL's
@@ -299,10 +301,47 @@ Spares         own spare reach with      148.0 um to the nearest of 261        m
 DRC, extra     drc check alone, all      not ended when this list was written  FRAME_BUSY            open   
 rules          863 rules                                                       Correction: Closure
                                                                                Runs, section 4
-Whole          sign-off, all checks;     SIGNOFF PASS, 32 passed; every own    FRAME_BUSY            met
+Whole          sign-off, all checks;     SIGNOFF PASS, 32 passed; every own    FRAME_BUSY            open
 sign-off       own checks                check passes but the clock tree's     Correction: Closure
                                                                                Runs, section 5
-Release run    make signoff with the     REL5, commit 02c6fae, every level     FRAME_BUSY            met
-               release bars, clean       signed off                            Correction: Closure
-               checkout, all levels                                            Runs, section 5
+Release run    make signoff with the     REL5 (commit 02c6fae) and REL6 (the   FRAME_BUSY            open
+               release bars, clean       derivative, commit bb6d1d2): SIGNOFF  Correction: Closure
+               checkout, all levels      PASS at every level; own checks fail  Runs, sections 5
+                                         at release 2.0.1; not one make over   and 8
+                                         all four levels
+=============  ========================  ====================================  ====================  =======
+
+10 Ten-Direction Derivative
+===========================
+
+The derivative ``bfe_chip_ext10`` is revision 1.1 at EXT_DIRS = 10, to be
+released as 3.0, and is judged against the targets of release 1.0.1 on its own
+outline and the clock limits of its locked limits. Its layout is run F9, and
+its figures come from the release run REL6 (``make signoff`` with the release
+bars on a clean checkout of commit bb6d1d2) and the own checks that followed
+(FRAME_BUSY Correction: Closure Runs, sections 6 and 8).
+
+=============  ========================  ====================================  ====================  =======
+Target         Check                     Figure                                Excerpt               State
+=============  ========================  ====================================  ====================  =======
+Timing         sign-off slack, clocks,   setup +0.412 ns, hold +0.091 ns,      runs/rel5_ext10       met
+               electrical, corners       every mode and corner                 _paths.txt (F7, the
+                                                                               same netlist and
+                                                                               wires)
+Clock tree     own clock tree check      insertion 3.376 ns (limit 3.50),      make own-checks-ext10 met
+                                         skew 0.407 and 0.226 ns (limits
+                                         0.50 and 0.38)
+Decap          own layout check          10.40% of cell area; 546 windows of   make own-checks-ext10 met
+                                         100 um, none empty
+Spares         own layout check          291 groups; 139.4 um farthest         make own-checks-ext10 met
+                                         (limit 150 um)
+Power          sign-off power            71.12 mW on the workload, no bound    report.json           met
+DRC, extra     drc check alone, all      not run to its end: the run on F7     FRAME_BUSY            open
+rules          863 rules                 was stopped by the kernel for         Correction: Closure
+                                         memory; the run on F9 had not ended   Runs, section 4
+                                         when this list was written
+Whole          sign-off, all checks;     SIGNOFF PASS, 31 passed; every own    FRAME_BUSY            met
+sign-off       own checks                check passes, each fault failing as   Correction: Closure
+                                         it must                               Runs, section 8
+Hand-off       views of release 3.0      only the scan chain description       handoff/ext10/        open
 =============  ========================  ====================================  ====================  =======

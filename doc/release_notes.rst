@@ -35,7 +35,9 @@ The sign-offs of REL5 ended::
 
 Every own check of releases 1.0.1 and 1.1.1 passed, each fault failing as it
 must. Release 2.0.1 passed every own check but the clock tree check, which
-measures the tree against targets of its own (section 7). ``signoff/pending``
+measures the tree against targets of its own (section 7), so the design is not
+signed off: its core clock insertion and skew and its hold cells stay listed in
+``signoff/pending`` with their best figures and causes. ``signoff/pending``
 holds no row that the sign-off takes. The drc check alone without the release
 bars ran all 863 of the kit's rules, its extra rules included, with no marker on
 the merged GDS of release 1.0.1. On the GDS of releases 1.1.1 and 2.0.1 they
@@ -70,8 +72,8 @@ The releases hold the following.
 * The RTL of the chip and its 13 SRAM macros' wrappers, the bit-exact reference
   model, the testbench and its vectors, and the test images.
 * The constraints of the functional, scan and BIST modes, the layout scripts of
-  every stage with the ECO stage, and the sign-off configuration with the locked
-  limits.
+  every stage with the ECO stage, which leaves decap in every 100 um window of
+  the logic area, and the sign-off configuration with the locked limits.
 * The own checks of the routed design: layout rules of the project (keep-out,
   utilization, decap, spares), IR feed points, scan shift and capture (also timed
   with the routed delays at the slow and fast corners), the scan chain
@@ -81,11 +83,12 @@ The releases hold the following.
   and fill, the final DEF, the routed netlist with and without supply pins, the
   chip's abstract, the extraction and a timing model at each sign-off corner, the
   constraints of each mode, the pinout with its check against the GDS, the scan
-  chain description, the spare-cell map, the power summary with an IR map, a
-  timing summary by mode and corner, and the keep-out box; their manifest gives
-  each file's size and SHA-256 (Appenzell-BFE Hand-off, section 1). Their text
-  views are in ``handoff/`` for release 1.0.1, ``handoff/1.1/`` for 1.1.1 and
-  ``handoff/2.0/`` for 2.0.1.
+  chain description, the spare-cell map with the farthest sampled point of the
+  logic area from a group (133.8 um in each release), the power summary with an
+  IR map, a timing summary by mode and corner, and the keep-out box; their
+  manifest gives each file's size and SHA-256 (Appenzell-BFE Hand-off, section
+  1). Their text views are in ``handoff/`` for release 1.0.1, ``handoff/1.1/``
+  for 1.1.1 and ``handoff/2.0/`` for 2.0.1.
 * The documents: the specification, the interface specification, the
   integration notes, the test note, the keep-out note for the sensor merge and
   the tape-out checklist.
@@ -209,7 +212,7 @@ Its layout is run F8, release 2.0's layout with the correction made on its
 spare cells as engineering change 2: ``eco/eco2.patch`` holds the RTL diff,
 ``make lp`` lays out release 2.0 with the diff taken back out, and the spare
 mapping and metal-only stage of release 1.1.1 make the change with 10 gates of
-6 spare groups. No cell is added, removed, moved or resized, and only the 26
+5 spare groups. No cell is added, removed, moved or resized, and only the 26
 nets whose pins changed were routed again. It draws 66.69 mW on the workload
 against release 1.1.1's 75.76 mW, with +0.320 ns of setup and +0.088 ns of
 hold at worst. Its sign-off in REL5 passed with the release bars (section 1),

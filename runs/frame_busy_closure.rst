@@ -103,7 +103,7 @@ edits and routes the touched nets. The map's report reads::
     largest fanout of a net that gains a load: 7
 
 FRAME_BUSY reaches two registers: the SPI read word's bit 8 and the interrupt,
-through IRQ_MASK bit 8. The ten gates come from six spare groups, 26 nets with
+through IRQ_MASK bit 8. The ten gates come from five spare groups, 26 nets with
 changed pins were routed again with every other net held, and the router left
 no violation. No cell was added, removed, moved or resized. The longest new net
 runs 777.5 um. The sign-off's equivalence check proved the changed netlist equal
@@ -152,8 +152,12 @@ Release      Layout  Result                                           Duration
 1.1.1        F3      stopped by the kernel for memory after about     none
                      9,300 s; the main rules had found no marker
 2.0.1        F8      running beside the last sign-off of REL5; not    none
-                     ended when this record was written
+                     ended when the session closed
+2.0.1        F8      run again from 19:49 UTC beside REL6; not ended  none
+                     when this record was written
 Derivative   F7      stopped by the kernel for memory after 4,875 s   none
+Derivative   F9      from 21:22 UTC beside the run on F8; not ended   none
+                     when this record was written
 ===========  ======  ===============================================  ========
 
 The extra rules run in one KLayout process, which grew to 14 GB, beside a
@@ -230,28 +234,155 @@ placement, routing, power, slack, constrained and exceptions) ran again on each
 level's build with ``--record --only``, in a third clone of the same commit.
 The figures that they wrote are the committed ``runs/signoff.csv``.
 
-6 Not Done
+6 Decap in Every Window (Run F9)
+================================
+
+The window of F7 without decap lies from (1771.04, 470.44) to (1871.04,
+570.44) um. The fill stage put its only decap cell, ``decap_1232``, at x =
+1870.56 um, one site inside the window's east edge. The routing stage
+legalizes the placement again after its antenna diodes and its repairs on the
+global routes, and that moved the cell 2.88 um east, to 1873.44 um, so its
+lower-left corner, by which the fill stage and the layout check give a cell to
+a window, lay in the next window (one decap cell there in the DEF after the
+fill stage, none after routing). No stage after routing looked at the windows.
+
+Commit bb6d1d2 gives the ECO stage, the last stage that moves cells, a mend of
+its own (``flow/decap_windows.tcl``). Once the stage has placed its fill cells
+again, it counts the windows as the fill stage and the layout check do. In
+each window without decap it tries spots on the site grid over the fill cells
+of the window's rows, up to ``DECAP_MEND_TRIES`` (40). A spot takes one
+decap_4 over the fill cells, and is kept if the router's checker
+(``drt::check_drc``) finds no violation in a box 2 um round the cell, since
+the decap cell's Metal1 must keep clear of the routed wires. The fill cells
+under a kept cell are taken out and filler placement fills what is left. A
+window that holds decap is not touched. The mend was first run on F7's routed
+database in a scratch folder: it found the one window, put a decap_4 at
+(1771.20, 472.50) um in place of a fill_8, and the checker then found no
+violation over the whole chip. The checker's box was seen to fail once on a
+bad spot: a decap_4 put over an sg13g2_nand2_1 of the same database gave 9
+violations.
+
+F9 is the derivative built again by ``make ext10`` at commit bb6d1d2. Its
+stages up to routing rebuilt F7's databases byte for byte (``6_spares.def``
+and ``9_route.def`` by SHA-256), and the ECO stage reported::
+
+    eco: decap in 546 of 546 windows, 1 of them mended here
+    eco: 0 routing violations, 0 antenna violations
+
+Its final DEF differs from F7's in two lines and one added component: the
+fill_8 at (1769.28, 472.50) um is a fill_4, and ``decap_window_1``, a decap_4,
+stands beside it at (1771.20, 472.50) um. Nets, wires and every other cell are
+F7's. The layout check on F9 reads::
+
+    decap share              10.40 %   decap 172341 um2 over standard cells 1657598 um2, least 10 %   PASS
+    decap windows            0 empty   546 windows of 100 x 100 um in the logic area                  PASS
+    spare reach             139.4 um   Euclidean to the nearest of 291 group centres, most 150 um     PASS
+
+The released levels ran every stage from spares on again with the new flow in
+the project's build, and each ECO stage reported no window without decap after
+routing. Their final DEFs came out byte for byte as before: release 1.0.1's
+(F2), release 1.1.1's (F3), release 2.0's layout under release 2.0.1, and
+release 2.0.1's (F8).
+
+7 Spare Reach Figures
+=====================
+
+``spare_reach`` (``flow/spare_map.tcl``) measures the reach of the spare
+groups on samples every 10 um along every third row. Its search for a sample's
+nearest group looks at rings of 100 um buckets round the sample's bucket, and
+it stopped once the nearest centre found was within (r + 1) x 100 um after
+ring r. A bucket of ring r + 1 can hold a centre only a little over r x 100 um
+away, so the search could stop one ring early and give a distance that is too
+long, never one that is too short. That gave release 2.0.1's spare map the
+163.1 um of its header, where the layout check reads 136.0 um.
+
+The search now stops when the nearest centre found is no farther than
+(r - 1) x 100 um before ring r, which is exact, and every figure that a stage
+reports or the hand-off states takes it, on every row piece (commit bb6d1d2).
+The spares stage's loop that adds groups keeps the old measure, the old search
+and the level's sampling (``SPARE_SAMPLE_BY``), as the ``placing`` argument of
+``spare_reach``. With the exact search in that loop too, release 1.0.1's spares
+stage placed 263 groups in place of 266 (a try in the project's build, stopped
+there), which would have changed the released databases. The old measure can
+only add a group that the reach does not need. With it kept, every level's
+spares stage rebuilt its database byte for byte (section 6).
+
+The hand-off views of F2, F3 and F8 were written again in their builds at
+commit bb6d1d2 (``make handoff``, ``make handoff-eco1`` and ``make
+handoff-lp`` with the runs' names and commits; release 2.0.1's from REL5's
+merged GDS and sign-off folder). Only the spare maps' headers and the
+manifests changed. The following table gives the headers against the layout
+check.
+
+=======  ======  ==============  ==============  ===============================
+Release  Layout  Header before   Header now      Layout check, every point
+=======  ======  ==============  ==============  ===============================
+1.0.1    F2      131.0 um        133.8 um        136.0 um
+1.1.1    F3      131.0 um        133.8 um        136.0 um; 146.1 um without the
+                                                 7 groups that the change uses
+2.0.1    F8      163.1 um        133.8 um        136.0 um; 148.0 um without the
+                                                 5 groups that the change uses
+=======  ======  ==============  ==============  ===============================
+
+The headers of releases 1.0.1 and 1.1.1 read less before because their
+sampling by row piece left out the rows east of the strips. The header counts
+every group, the used ones too, and the check's figure without them is in the
+level's own checks.
+
+8 Release Run REL6
+==================
+
+REL6 is ``make signoff SIGNOFF_LEVELS=ext10`` with the release bars
+(``SIGNOFF_FLAGS=--release``, 8 sign-off jobs) on a clean clone of commit
+bb6d1d2, with an empty build folder, in a folder beside the project's. It ran
+from 19:32 to 21:12 UTC (100 min), beside the project's own builds and a drc
+run of section 4. It built the derivative from synthesis, and its final DEF
+equals F9's built in the project's folder (SHA-256). The sign-off ended::
+
+    PASS  lvs          26 of 26 items passed, 4316 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bfe_chip_ext10: 31 passed; not applicable: frozen, rebuilt, levels
+
+Setup is +0.412 ns at the slow corner and hold +0.091 ns at the fast one, the
+workload draws 71.12 mW, IR drop is 0.26%, and coverage (99.23% of lines,
+98.82% of branches) and the mutants (27 of 30) are as in REL5: every figure of
+the report equals F7's, since F9 differs only in one decap cell. Every own
+check passed, each fault failing as it must, the layout check's decap fault
+among them. The layout check read::
+
+    decap windows            0 empty   546 windows of 100 x 100 um in the logic area                  PASS
+    spare reach             139.4 um   Euclidean to the nearest of 291 group centres, most 150 um     PASS
+
+and the clock tree check the figures of F7 (section 2): insertion 3.376 ns
+against the level's limit of 3.50 ns, skew 0.407 ns at the slow corner and
+0.226 ns at the fast one against 0.50 and 0.38 ns. The make ended::
+
+    release 3.0, signoff-ext10           pass
+        sign-off     SIGNOFF PASS bfe_chip_ext10: 31 passed; not applicable: frozen, rebuilt, levels
+        own checks   pass
+    signoff: all 1 levels passed
+
+The derivative's row in ``signoff/pending`` was taken out. The checks that
+give the record's figures (bench, size, placement, routing, power, slack,
+constrained and exceptions) ran again on REL6's build with ``--record --only``,
+in the same clone, and wrote ``runs/signoff.csv``, which came out as committed,
+since F9's figures equal F7's.
+
+9 Not Done
 ==========
 
-* The kit's extra DRC rules have not run on F3 (release 1.1.1) and F7 (the
-  derivative). Both runs were stopped by the kernel for memory beside the
-  release run, and a run of the extra rules takes over two hours under that
-  load, so neither was started again in this session. F3 differs from F2,
-  which passed all 863 rules, only in Metal1 to Metal5, their vias and fill.
-* REL5 ran in two clones side by side, and the second was started again twice,
-  so the one table of four verdicts that a single ``make signoff`` prints was
-  not seen. Each clone's table (``build/signoff_levels/summary.txt``) covers
-  the levels that it ran.
-* The spare map of the hand-off (``handoff/2.0/spares.csv``) gives in its
-  header a farthest sampled point of 163.1 um, where the layout check, which
-  measures the distance exactly, reads 136.0 um to the nearest of all 266
-  groups and 148.0 um with the groups that the change uses left out. The
-  header comes from the spares stage's search for the nearest group, which
-  looks at rings of 100 um buckets and stops one ring early, so it can give a
-  distance that is too long, never one that is too short. In the spares stage
-  that can only add groups that the reach does not need. The search was not
-  changed, since the released layouts were placed by it.
-* The derivative's layout check fails on one window without decap (section 5).
-  No layout was made to mend it.
+* The kit's extra DRC rules have not run to their end on F3 (release 1.1.1),
+  F8 (release 2.0.1) or F9 (the derivative) (section 4).
+* The design is not signed off: release 2.0.1's own clock tree check fails its
+  insertion and skew targets (section 3), and the three rows of release 2.0.1
+  stay in ``signoff/pending``.
+* No single ``make signoff`` has run over all four levels with the current
+  layouts: REL5 ran in two clones, the second started again twice, and REL6
+  signed off the derivative alone. Each clone's table
+  (``build/signoff_levels/summary.txt``) covers the levels that it ran.
+* The spares stage's placing loop still searches for the nearest group by the
+  old measure, which can add a group that the reach does not need (section 7).
 * The hold cells at release 1.0.1's descriptor port (2,182 against 799 on R13)
   were not traced.
+* The two procedures of ``flow/decap_windows.tcl`` open with the same six lines
+  that read the core's corner and the window size.

@@ -76,6 +76,8 @@ F6    F4 + option         ECO        +0.135    0.000     +0.091     0         0 
 F7    9e9acc3             ECO        +0.300    0.000     +0.093     0         0    68,450  1,657,598     FRAME_BUSY Correction: Closure Runs
 F8    4c2364c             change     not run   not run   not run    0         0    64,979  1,567,173     FRAME_BUSY Correction: Closure Runs
 REL5  02c6fae             sign-off   +0.320    0.000     +0.088     0         0    64,979  1,567,173     FRAME_BUSY Correction: Closure Runs
+F9    bb6d1d2             ECO        +0.300    0.000     +0.093     0         0    68,450  1,657,598     FRAME_BUSY Correction: Closure Runs
+REL6  bb6d1d2             sign-off   +0.412    0.000     +0.091     0         0    68,450  1,657,598     FRAME_BUSY Correction: Closure Runs
 ====  ==================  =========  ========  ========  =========  ========  ===  ======  ============  =============================
 
 Cells count pads and macros. P1 was built with EXT_DIRS = 8 and the first moment
@@ -154,4 +156,7 @@ sampled on every row piece. F8 is release 2.0.1, release 2.0's layout with the
 FRAME_BUSY correction made on spare cells as engineering change 2; like F3 it
 runs no timing of its own. REL5 is the release run of all four levels from a
 clean checkout of commit 02c6fae, and its row gives release 2.0.1's figures;
-the others are in the record.
+the others are in the record. F9 is the derivative built again at commit
+bb6d1d2, whose ECO stage put a decap cell into the one window that routing had
+left without; it equals F7 but for that cell. REL6 is the release run of the
+derivative alone from a clean checkout of the same commit.

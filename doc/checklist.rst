@@ -261,10 +261,11 @@ Timing        sign-off slack, clocks,   every mode and corner as in release   ru
               electrical                1.0.1 within 1 ps, but scan hold at
                                         the fast corner, +0.046 ns on a new
                                         path
-DRC, extra    drc check alone, all      not run to its end: stopped by the    FRAME_BUSY            open
-rules         863 rules                 kernel for memory after about 9,300   Correction: Closure
-                                        s, with no marker from the main       Runs, section 4
-                                        rules
+DRC, extra    drc check alone, all      not run to its end: one run stopped   FRAME_BUSY            open
+rules         863 rules                 by the kernel for memory after about  Correction: Closure
+                                        9,300 s, with no marker from the      Runs, section 4
+                                        main rules; a second not ended when
+                                        this list was written
 ============  ========================  ====================================  ====================  ======
 
 9 Low-Power Implementation (Release 2.0.1)
@@ -298,7 +299,7 @@ Hold cells     added-cell record         3,606 outside the descriptor port     m
                                          (aim about 2,150), 197 at the port
 Spares         own spare reach with      148.0 um to the nearest of 261        make own-checks-lp    met
                the used groups left out  whole groups (limit 150 um)
-DRC, extra     drc check alone, all      not ended when this list was written  FRAME_BUSY            open   
+DRC, extra     drc check alone, all      863 rules, no marker, 10,948 s        FRAME_BUSY            met
 rules          863 rules                                                       Correction: Closure
                                                                                Runs, section 4
 Whole          sign-off, all checks;     SIGNOFF PASS, 32 passed; every own    FRAME_BUSY            open

@@ -151,10 +151,12 @@ Release      Layout  Result                                           Duration
                      Runs, section 4)
 1.1.1        F3      stopped by the kernel for memory after about     none
                      9,300 s; the main rules had found no marker
+1.1.1        F3      run again from 23:01 UTC beside the run on F9;   none
+                     not ended when this record was written
 2.0.1        F8      running beside the last sign-off of REL5; not    none
                      ended when the session closed
-2.0.1        F8      run again from 19:49 UTC beside REL6; not ended  none
-                     when this record was written
+2.0.1        F8      run again from 19:48 UTC beside REL6 and the     10,948 s
+                     run on F9: 863 rules, no marker
 Derivative   F7      stopped by the kernel for memory after 4,875 s   none
 Derivative   F9      from 21:22 UTC beside the run on F8; not ended   none
                      when this record was written
@@ -371,8 +373,8 @@ since F9's figures equal F7's.
 9 Not Done
 ==========
 
-* The kit's extra DRC rules have not run to their end on F3 (release 1.1.1),
-  F8 (release 2.0.1) or F9 (the derivative) (section 4).
+* The kit's extra DRC rules have not run to their end on F3 (release 1.1.1)
+  or F9 (the derivative) (section 4).
 * The design is not signed off: release 2.0.1's own clock tree check fails its
   insertion and skew targets (section 3), and the three rows of release 2.0.1
   stay in ``signoff/pending``.

@@ -261,11 +261,9 @@ Timing        sign-off slack, clocks,   every mode and corner as in release   ru
               electrical                1.0.1 within 1 ps, but scan hold at
                                         the fast corner, +0.046 ns on a new
                                         path
-DRC, extra    drc check alone, all      not run to its end: one run stopped   FRAME_BUSY            open
-rules         863 rules                 by the kernel for memory after about  Correction: Closure
-                                        9,300 s, with no marker from the      Runs, section 4
-                                        main rules; a second not ended when
-                                        this list was written
+DRC, extra    drc check alone, all      863 rules, no marker, 4,041 s         FRAME_BUSY            met
+rules         863 rules                                                       Correction: Closure
+                                                                              Runs, section 4
 ============  ========================  ====================================  ====================  ======
 
 9 Low-Power Implementation (Release 2.0.1)
@@ -337,10 +335,9 @@ Decap          own layout check          10.40% of cell area; 546 windows of   m
 Spares         own layout check          291 groups; 139.4 um farthest         make own-checks-ext10 met
                                          (limit 150 um)
 Power          sign-off power            71.12 mW on the workload, no bound    report.json           met
-DRC, extra     drc check alone, all      not run to its end: the run on F7     FRAME_BUSY            open
-rules          863 rules                 was stopped by the kernel for         Correction: Closure
-                                         memory; the run on F9 had not ended   Runs, section 4
-                                         when this list was written
+DRC, extra     drc check alone, all      863 rules, no marker, 9,378 s         FRAME_BUSY            met
+rules          863 rules                                                       Correction: Closure
+                                                                               Runs, section 4
 Whole          sign-off, all checks;     SIGNOFF PASS, 31 passed; every own    FRAME_BUSY            met
 sign-off       own checks                check passes, each fault failing as   Correction: Closure
                                          it must                               Runs, section 8

@@ -151,15 +151,15 @@ Release      Layout  Result                                           Duration
                      Runs, section 4)
 1.1.1        F3      stopped by the kernel for memory after about     none
                      9,300 s; the main rules had found no marker
-1.1.1        F3      run again from 23:01 UTC beside the run on F9;   none
-                     not ended when this record was written
+1.1.1        F3      run again from 23:01 UTC with 3 jobs beside the  4,041 s
+                     run on F9: 863 rules, no marker
 2.0.1        F8      running beside the last sign-off of REL5; not    none
                      ended when the session closed
 2.0.1        F8      run again from 19:48 UTC beside REL6 and the     10,948 s
                      run on F9: 863 rules, no marker
 Derivative   F7      stopped by the kernel for memory after 4,875 s   none
-Derivative   F9      from 21:22 UTC beside the run on F8; not ended   none
-                     when this record was written
+Derivative   F9      from 21:18 UTC beside the run on F8 and REL6:    9,378 s
+                     863 rules, no marker
 ===========  ======  ===============================================  ========
 
 The extra rules run in one KLayout process, which grew to 14 GB, beside a
@@ -169,6 +169,13 @@ the machine's 47 GB, the kernel stopped the largest process three times: the
 first sign-off of REL5's release 1.0.1 (section 5), the run on F7 after 4,875 s,
 and the run on F3 after about 9,300 s. The run on F8 was then kept beside at
 most one running sign-off.
+
+The last three runs took the merged GDS that the hand-off's manifest names for
+F3, REL5's for F8 and REL6's for F9, and each ended ``PASS drc 3 of 3 items
+passed`` with ``ran 863 KLayout rules, density``. Given 3 jobs, the drc check
+split the extra rules into six KLayout runs, and the run on F3 took 67 min;
+with 2 jobs they ran in one process, which took 2.6 to 3.0 hours on F8 and
+F9 beside other runs.
 
 5 Release Run REL5
 ==================
@@ -373,8 +380,6 @@ since F9's figures equal F7's.
 9 Not Done
 ==========
 
-* The kit's extra DRC rules have not run to their end on F3 (release 1.1.1)
-  or F9 (the derivative) (section 4).
 * The design is not signed off: release 2.0.1's own clock tree check fails its
   insertion and skew targets (section 3), and the three rows of release 2.0.1
   stay in ``signoff/pending``.

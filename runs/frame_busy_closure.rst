@@ -153,8 +153,8 @@ Release      Layout  Result                                           Duration
                      9,300 s; the main rules had found no marker
 1.1.1        F3      run again from 23:01 UTC with 3 jobs beside the  4,041 s
                      run on F9: 863 rules, no marker
-2.0.1        F8      running beside the last sign-off of REL5; not    none
-                     ended when the session closed
+2.0.1        F8      running beside the last sign-off of REL5; ended  none
+                     with the machine's runs before it finished
 2.0.1        F8      run again from 19:48 UTC beside REL6 and the     10,948 s
                      run on F9: 863 rules, no marker
 Derivative   F7      stopped by the kernel for memory after 4,875 s   none

@@ -439,6 +439,24 @@ def case_shared_rank():
     return canvas.levels()
 
 
+def case_lost_addend():
+    """A wide cap, a stem three pixels wide and a square foot, with one more
+    pixel right of the stem in row 20 and one left of it in row 19. The foot
+    and the cap give T4 about -2.5e12, and the two pixels, placed across the
+    centroid, give T3 = -58464. In step 20 of the Hu program, w1 = s4 (-3) + s3,
+    the product 3 s4 then ends exactly half way between two binary32 values,
+    and all of s3 lies below its last bit, so the rounding must go down.
+    Taken as exact, the product rounds to even, up, and H7 changes."""
+    canvas = Canvas(140, 50)
+    cx, top = 70, 2
+    canvas.rect(cx - 49, cx + 49, top, top + 3)
+    canvas.rect(cx - 1, cx + 1, top + 4, top + 27)
+    canvas.rect(cx - 9, cx + 9, top + 28, top + 45)
+    canvas.dot(cx + 2, top + 18)
+    canvas.dot(cx - 2, top + 17)
+    return canvas.levels()
+
+
 def row_overflow():
     canvas = Canvas(WIDTH, 4)
     canvas.run(0, 0, WIDTH - 1)
@@ -500,6 +518,9 @@ CASES = {
                                            "arch of rank 1 with the item before it; "
                                            "the tie decides a kept label before the last "
                                            "free label is taken"),
+    "case_lost_addend": (case_lost_addend, "blob whose Hu step w1 = s4 (-3) + s3 has a "
+                                           "product on a rounding tie and all of s3 below "
+                                           "its last bit"),
     "row_overflow":   (row_overflow, "row of 640 single-pixel runs"),
     "label_overflow": (label_overflow, "400 roots joined by one run beside 240 new "
                                        "dots; 128 find no label"),

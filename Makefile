@@ -141,7 +141,7 @@ FORCE:
 # ------------------------------------------------------------------------------
 # Vectors of the testbench from the reference model
 # ------------------------------------------------------------------------------
-.PHONY: vectors cases ci ci-model ci-vectors ci-signoff ci-early ci-floorplan ci-fault ci-signoff-eco1 ci-early-eco1
+.PHONY: vectors cases ci ci-model ci-vectors ci-signoff ci-early ci-floorplan ci-fault ci-faults ci-signoff-eco1 ci-early-eco1
 
 cases:
 	python3 tests/cases/make_cases.py
@@ -168,6 +168,7 @@ ci:
 	@$(call CI_RECORD,early,$(MAKE) --no-print-directory ci-early)
 	@$(call CI_RECORD,floorplan,$(MAKE) --no-print-directory ci-floorplan)
 	@$(call CI_RECORD,floorplan_fault,$(MAKE) --no-print-directory ci-fault)
+	@$(call CI_RECORD,faults,$(MAKE) --no-print-directory ci-faults)
 	@$(call CI_RECORD,signoff_eco1,$(MAKE) --no-print-directory ci-signoff-eco1)
 	@$(call CI_RECORD,early_eco1,$(MAKE) --no-print-directory ci-early-eco1)
 	@$(call CI_RECORD,early_lp,$(MAKE) --no-print-directory ci-early-lp)
@@ -215,6 +216,11 @@ ci-fault: $(STAGE_DIR)/5_place.odb
 	python3 tests/faults/cell_in_keepout.py $(CI_DIR)/keepout_fault.def
 	! python3 scripts/check_floorplan.py $(CI_DIR)/keepout_fault.def > $(CI_DIR)/keepout_fault.log 2>&1
 	grep -q "lies in it" $(CI_DIR)/keepout_fault.log
+
+# The sign-off's planted faults, each in a copy of the project: the cell in the
+# keep-out and the multiply-add that loses its mask of shifted-out addend bits.
+ci-faults: $(STAGE_DIR)/5_place.odb
+	signoff run signoff/bfe_chip.toml --only faults --out $(CI_DIR)/faults
 
 # ------------------------------------------------------------------------------
 # Pictures for the README and the specification (needs ImageMagick's convert)

@@ -189,3 +189,10 @@ build   = "python3 tests/faults/cell_in_keepout.py build/flow/pnr/5_place.def"
 command = "python3 scripts/check_floorplan.py build/flow/pnr/5_place.def"
 says    = "lies in it"
 needs   = ["build/flow/pnr/5_place.def"]
+
+# The multiply-add without its mask of addend bits shifted out of the sum;
+# the shapes run's case case_lost_addend must fail on H7.
+[[fault]]
+name  = "fma_lost_mask"
+patch = "tests/faults/fma_lost_mask.patch"
+fails = "bench:run/test=shapes,ready=random,seed=1"

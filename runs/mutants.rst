@@ -235,3 +235,61 @@ holds a frame end on a full close queue and reads STATUS and FRAME_COUNT there
 bench,gatesim,coverage,mutants`` then caught 27 of 30 and 18 of 20, with
 mutant 17 caught by the errors run. The five survivors of section 3 stand, and
 the figures of every level are in FRAME_BUSY Correction Runs, section 6.
+
+6 Multiply-Add Without Its Mask of Shifted-out Addend Bits
+==========================================================
+
+One fault passed every test of ``make ci`` on commit dbee570: ``rtl/feature_fma.sv``
+without the line that sets ``lost_mask``, the mask of the addend bits that the
+alignment stage shifts out of the sum. The sign-off's RTL simulation is
+two-state and reads the undriven mask as 0. An addend with bits below the
+product's last bit then sets no sticky bit, and a subtracted one takes the
+carry-in of an exact negation, so the sum is that of the addend cut at the
+product's last bit. The rounded result changes only where that sum lies exactly
+half way between two binary32 values: the true sum lies just off the tie and
+rounds away from it, and the faulty one rounds to even.
+
+The Hu program (Appenzell-BFE Blob-Feature Engine Specification, section 8.3)
+reaches this where a product with a small addend ends on a tie. In steps 20 and
+21 one factor is 3, so the product of an odd significand below 2^25 / 3 has one
+bit beyond 24, a tie. In step 20, w1 = s4 (-3) + s3, all of s3 must then lie
+below the product's last bit, about 2^-45 s4, which needs |T3| below about
+2^-22.5 |T4|. No case of the bench came near this.
+
+Image case_lost_addend (``tests/cases/make_cases.py``) is played by the shapes
+run. Its blob is a cap 99 pixels wide and 4 high, a stem 3 wide and 24 high,
+and a foot of 19 by 18, with one more pixel right of the stem in row 20 and one
+left of it in row 19, across the centroid. The following table gives the
+figures of the reference model for it. Those with the fault come from a scratch
+copy of the model's multiply-add that adds the cut addend exactly, which was not
+kept; the bench run below shows the same descriptor word.
+
+============================  ==================================  ==============
+Figure                        Value                               With the fault
+============================  ==================================  ==============
+N, T3, T4                     812, -58,464, -2,505,085,308,864
+s3 (step 16), s4 (step 19)    0x28a2e629, 0x4204d165
+w1 (step 20)                  0xc2c73a17                          0xc2c73a18
+H7 (step 37)                  0xb028f6b5                          0xb028f6b6
+Descriptor word 30            0xf6b5                              0xf6b6
+============================  ==================================  ==============
+
+The significand of s4 is odd and below 2^25 / 3, and s3 is about 2^-51 of s4. The
+faulty w1 differs by one unit, which steps 35 to 37 carry into H7.
+
+The fault is kept as ``tests/faults/fma_lost_mask.patch`` and listed as a fault
+of the sign-off configuration, which plants it in a copy of the project and
+requires the shapes run to fail. ``make ci`` runs this as its step faults.
+``signoff run signoff/bfe_chip.toml --only bench`` on a copy of commit da99123
+with the patch applied failed the shapes run alone, on the new case:
+
+.. code-block:: text
+
+   BENCH FAIL: case_lost_addend: unexpected descriptor frame 9 row 48, area 812;
+   nearest expected differs in 1 words, first word 30 is f6b6, expected f6b5
+
+In ``make ci`` on a clean clone of commit 71b769e, the step faults passed both
+of its items, this fault and the cell in the keep-out, in 125 s, and in the step
+signoff the mutant check caught 27 of 30 and 18 of 20, as in section 5, with
+99.23% of lines and 98.82% of branches covered. The case adds 141 us of
+simulated time to the shapes run, and the bench's runs took 53 s together there.

@@ -277,6 +277,13 @@ Descriptor word 30            0xf6b5                              0xf6b6
 The significand of s4 is odd and below 2^25 / 3, and s3 is about 2^-51 of s4. The
 faulty w1 differs by one unit, which steps 35 to 37 carry into H7.
 
+The case shows the fault through a subtracted addend alone. No case reaches its
+other effect, an added addend whose cut bits no longer lift a tie: the products
+of steps 8, 14, 17, 25, 31 and 36 have no constant factor, so a tie there is
+rare, and with the scratch copy of the model the vectors of no other case
+changed. Step 21, the mirror of step 20 with |T4| far below |T3|, is not reached
+by a case either.
+
 The fault is kept as ``tests/faults/fma_lost_mask.patch`` and listed as a fault
 of the sign-off configuration, which plants it in a copy of the project and
 requires the shapes run to fail. ``make ci`` runs this as its step faults.
